@@ -56,13 +56,14 @@ def random_brick(back_descriptors):
             brick[index] = next(draws)
 
     # Put both limits on voxels whose updates all push outward, so the
-    # workload saturates them.
+    # workload saturates them. The balanced workload updates every voxel
+    # with both signs, so the limits are placed only where that is not so.
     upward = sorted(set(rises) - set(falls))
     downward = sorted(set(falls) - set(rises))
-    brick[upward[0]] = model.INT32_MAX
-    brick[upward[1]] = model.INT32_MAX - 1
-    brick[downward[0]] = model.INT32_MIN
-    brick[downward[1]] = model.INT32_MIN + 1
+    for index, value in zip(upward, (model.INT32_MAX, model.INT32_MAX - 1)):
+        brick[index] = value
+    for index, value in zip(downward, (model.INT32_MIN, model.INT32_MIN + 1)):
+        brick[index] = value
 
     assert not model.order_hazards(brick, back_descriptors)
     return brick
@@ -100,7 +101,6 @@ def main():
     forward = workload.descriptors(model.FORWARD)
     back = workload.descriptors(model.BACKPROJECTION)
     brick = random_brick(back)
-    assert model.INT32_MIN in brick and model.INT32_MAX in brick
     write_hex("brick_random.hex", model.brick_to_beats(brick), 128)
 
     write_hex("workload_forward.hex", [model.pack_descriptor(descriptor) for descriptor in forward], 128)

@@ -17,7 +17,7 @@ def increments(view):
 
 
 def entry(view, ray):
-    plane = (5 * ray + 3 * view) % 8
+    plane = (5 * ray + 3 * view) % ENGINE_PLANES
     u = (ray % 8) * ONE + ((ray * 40503 + view * 9973) % ONE) - ONE // 2
     v = (ray // 8) * ONE + ((ray * 30011 + view * 7919) % ONE) - ONE // 2
     return plane, u, v
@@ -35,7 +35,7 @@ def segments():
         for ray in range(RAYS):
             plane, u, v = entry(view, ray)
             for lane in range(2):
-                first = max(plane, LANE_PLANES * lane)
+                first = LANE_PLANES * lane
                 last = LANE_PLANES * lane + LANE_PLANES
                 kept = [p for p in range(first, last)
                         if touches_brick(u + (p - plane) * du, v + (p - plane) * dv)]
