@@ -1,0 +1,204 @@
+Projector engine design review
+==============================
+
+The architecture was reviewed before any design work, and the plan was
+reviewed again once written. Each time the reviewers had no part in the
+document and were given only the requirements and the document itself. Each
+reviewer hunted one kind of failure, such as ordinary operation, limits and
+errors, or budgets, and worked concrete cases through the design step by
+step. A finding counts
+only with a failing case. Each finding below led to a fix in the plan or
+the interface specification, and no target was relaxed. High marks wrong
+data, a hang or a missed target, medium a fault with a narrower reach, and
+low a wrong figure or definition.
+
+Findings O, L and B come from the review of the architecture. Findings P1 to
+P6 come from the review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Rays A and B share a voxel and B reads five cycles behind A. A stall
+       while B is in R lets A write while B waits, so B reaches U outside the
+       forwarding window and overwrites A's update.
+     - high
+     - A stall freezes I through U in both lanes and only W completes, so
+       distances never change.
+     - ``hazards``
+   * - O2
+     - Segment A's last step issues at cycle t and reaches U at t + 7, but
+       its context issues the next segment's first step at t + 4. A's last
+       product lands in the cleared accumulator under the new tag, or the
+       slot idles and forward throughput falls to 1.88.
+     - high
+     - Each step carries its context, tag or value, mode and first and last
+       flags. U clears and reads out the accumulator, and a context is
+       refilled in the cycle after its last issue.
+     - ``random``, ``workload``
+   * - O3
+     - With contexts refilled as they free, rays 4 to 7 land in contexts 2,
+       0, 1 and 3, and rays 4 and 5 meet at distance six on every even
+       plane. That is 48 stalls in 256 cycles, about 1.45 steps per cycle.
+     - high
+     - The meeting rule is stated in the plan, the workload varies the entry
+       planes, and the cycle model sets the refill policy and ``CONTEXTS``.
+     - run record Cycle model, ``hazards``
+   * - O4
+     - A backprojection segment and a forward segment with the same geometry
+       run one cycle apart. The forward voxel enters the multiplier before
+       the update exists, so the sum mixes old and new voxels.
+     - medium
+     - Modes do not mix in the pipeline (as L2), so forward reads need no
+       forwarding.
+     - ``hazards``
+   * - O5
+     - Backprojection returns nothing on ``sum_*``, so a figure measured to
+       the last result has no end point.
+     - low
+     - Backprojection cycles end at the last bank write, which
+       ``STATUS.IDLE`` shows.
+     - ``workload``
+   * - L1
+     - In backprojection a step at distance five is held in R while D to W
+       advance. It reaches U a cycle late, misses its forwarded update, and
+       each further stall cycle can turn distance five into a new
+       distance-six collision.
+     - high
+     - A stall freezes I through U in both lanes, so steps in flight keep
+       their distances.
+     - ``hazards`` (distance-six stalls with updates at distances one to
+       five in flight)
+   * - L2
+     - A backprojection segment over planes 0 to 15 is followed by a forward
+       segment through the same column from plane 8. The forward segment
+       reads planes 8 to 15 before they are written.
+     - high
+     - A descriptor whose mode differs waits until both lanes are empty.
+     - ``hazards``
+   * - L3
+     - ``cfg_rst_n`` is asserted while a LOAD request crosses. The load
+       starts, the acknowledge is lost, and the held request is taken again
+       after the reset, so a second load waits for beats that never come.
+     - medium
+     - After a reset the port takes a request as new only if it has seen
+       ``cfg_req`` low. A command during a load or unload sets
+       ``BUSY_COMMAND``, and ABORT ends either one.
+     - ``resets``, ``brick``
+   * - L4
+     - ``rst_n`` is asserted just after a status read is answered and clears
+       the read data before the acknowledge reaches the host, which then
+       reads zeros or mixed bits.
+     - medium
+     - The read data register and the compute-side copies of address and
+       data have no reset, and ``rst_n`` lasts long enough for an
+       acknowledge in flight to arrive.
+     - ``resets``
+   * - L5
+     - A load taken just after a backprojection descriptor is overwritten by
+       that segment's writes, and a beat and a W-stage write can meet on one
+       write port.
+     - low
+     - LOAD and UNLOAD wait for an empty engine, and no context is filled
+       once either is taken.
+     - ``brick``
+   * - B1
+     - With contexts refilled out of raster order, rays that share a column
+       meet at distance six every round. A one-lane model gave 400 stall
+       cycles in 1,600 steps, 1.33 steps per cycle, and stalls that shifted
+       distances cascaded.
+     - high
+     - Stalls keep distances (L1), free contexts are refilled in slot order,
+       and the cycle model sets the issue policy and ``CONTEXTS`` before the
+       pipeline RTL is fixed.
+     - run record Cycle model, ``workload``
+   * - B2
+     - The macro's Liberty view charges 1.345 pJ on each edge of both
+       clocks, about 5.8 mW a macro with free clocks. With the sign-off's
+       3 mW each, eight macros draw 71 mW against the 24 mW planned.
+     - medium
+     - Each bank's clocks are gated by its enables, and the grid is sized for
+       the macros' real current.
+     - sign-off power and IR run
+   * - B3
+     - Stages D to W ran on the free clock, leaving about 2,900 of 7,800
+       flops ungated, 64% against the 85% target.
+     - medium
+     - Stages D to U and the W data register are gated by the stall with
+       the rest of the pipeline.
+     - gated-flop script, on the synthesized and final netlists
+   * - B4
+     - The stall path was given 750 ps. After uncertainty, skew, clock to
+       output, the gate's enable setup and the earlier clock at the gates it
+       has about 620 ps.
+     - low
+     - The budget is restated, the compares and the OR sit beside the A0
+       and W registers, and each clock gate sits at its register group.
+     - placed and routed timing of the stall path at the slow corner, in a
+       run record
+   * - P1
+     - All contexts are busy and two more segments wait in each lane queue
+       when UNLOAD is taken. The queued segments, and any in the input
+       register, miss the unloaded brick and run on the next one, and in
+       forward mode they return sums of the wrong brick.
+     - high
+     - LOAD and UNLOAD stop acceptance, and every descriptor already
+       accepted, in the input register and the lane queues, completes on the
+       old brick before the command starts.
+     - ``brick``
+   * - P2
+     - The master raises ``cfg_req`` while ``rst_n`` alone is asserted.
+       After the reset the port waits to see ``cfg_req`` low and the master
+       holds it until ``cfg_ack``, so both wait forever. The same happens
+       to a request whose acknowledge ``rst_n`` clears before it crosses,
+       and to an access in the first cycle after ``cfg_rst_n`` ends.
+     - high
+     - The port keeps an armed flag (``cfg_req`` seen low since the last
+       request was taken) that has no reset and also samples during the
+       configuration reset. After that reset a held request that was already
+       taken is acknowledged without being performed again. An access cut
+       by ``rst_n`` is performed after the reset on the registers as reset.
+     - ``resets``
+   * - P3
+     - A one-step backprojection segment in I at cycle 0 is in W at cycle 8.
+       A forward segment reaching the input at cycle 2 finds no busy
+       context, issues at cycle 3 and reads at cycle 5, so its sum uses the
+       old voxel.
+     - high
+     - The mode barrier waits for every context, queue and pipeline stage of
+       both lanes through the bank write, not only for busy contexts.
+     - ``hazards`` (directed case), ``random``
+   * - P4
+     - LOAD is aborted after 100 of 512 beats while the DMA offers beat 101,
+       and the next load takes the 412 old beats first. An aborted unload
+       that drops an offered beat breaks the stream protocol, and without
+       ``tlast`` the DMA joins the next unload to the same packet.
+     - medium
+     - An aborted load discards beats through ``tlast``, and a second ABORT
+       ends the discard. An aborted unload keeps an offered beat until it is
+       taken, then closes the packet with a zero beat carrying ``tlast``.
+     - ``brick``
+   * - P5
+     - On a view with ``du`` 0 and ``dv`` one voxel per plane, 8 by 8 rays
+       cross plane 16. Lane 1's blocked descriptor stops lane 0 about seven
+       rays ahead, and a view takes about 381 cycles (1.5 steps per cycle),
+       under 1.8 back to back.
+     - medium
+     - The lane queues hold 10 entries, the depth that the two-lane cycle
+       model found for the slanted view.
+     - ``workload``, slanted-view figure in the run record Cycle model
+   * - P6
+     - A one-lane model overstates backprojection throughput because the
+       stall is shared. A 25% stall rate per lane gives 1.6 steps per cycle
+       for two independent lanes but 1.39 when either lane's hazard stalls
+       both.
+     - medium
+     - The cycle model covers both lanes with the shared stall and the
+       common input, and the 1.5 target applies to the combined figure.
+     - run record Cycle model

@@ -1,0 +1,699 @@
+Projector engine plan
+=====================
+
+The projector engine is one of the sixteen matched forward projector and
+backprojector engines of the CT reconstruction accelerator. It holds an
+8 by 8 by 32 voxel brick of the volume in eight 1R1W SRAM banks and takes
+ray segments from the ray generator. In forward mode it returns the exact
+bilinear line sum of each segment. In backprojection it adds the segment's
+value back into the same voxels with the same weights, so the backprojector
+is the exact transpose of the projector up to the rounding of each product.
+Two lanes, each with a stepper, four multipliers and an adder tree, run in
+lockstep at one step per lane per cycle. The block is hardened flat on ASAP7
+as ``projector`` at 943 ps, with about 50,000 cells.
+
+This plan and the interface specification are what the RTL and the
+testbench are written from. The ports, the descriptor and sum formats, the
+register map, the ordering rules and the behaviour under reset are given
+only in the interface specification.
+
+Arithmetic
+----------
+
+Positions are signed 16.16 (65536 is one voxel). The stepper sign-extends
+the descriptor's 8.16 entry point and 2.16 increments, and a ray moves one
+plane per step (``u += du``, ``v += dv``, ``w += 1``). After 16 steps a
+position is within 160 voxels of the origin, so 32 bits are ample.
+
+The weights come from the top 12 fraction bits. With ``fu = u[15:4]``,
+``gu = 4096 - fu`` and the same for ``v``:
+
+* ``w00 = (gu*gv) >> 12`` for voxel ``(iu, iv)``
+* ``w10 = (fu*gv) >> 12`` for ``(iu+1, iv)``
+* ``w01 = (gu*fv) >> 12`` for ``(iu, iv+1)``
+* ``w11 = (fu*fv) >> 12`` for ``(iu+1, iv+1)``
+
+where ``iu = u >>> 16`` and ``iv = v >>> 16``. Each weight is unsigned and at
+most 4096 (13 bits). Truncation only lowers them, so the four weights of a
+step add up to at most 4096. Both modes use exactly these weights.
+
+Forward mode multiplies each voxel (signed 32 bits) by its weight and sums
+without rounding. One step contributes at most 4096 times 2^31, which is
+2^43 in magnitude, and 16 steps at most 2^47, so a segment sum fits a signed
+48-bit number. The accumulator is 56 bits wide because the sum word carries
+a 56-bit sum below its 8-bit tag, which leaves 8 bits of margin.
+
+Backprojection multiplies the segment value by each weight and rounds half
+up, ``r = (value*weight + 2048) >>> 12``. The product of a signed 32-bit
+value and a weight of at most 4096 rounds to a number in the signed 32-bit
+range, so ``r`` needs no clamp. The voxel becomes ``voxel + r``, saturated at
+-2^31 and 2^31 - 1.
+
+Clipping is done per voxel and per plane:
+
+* a footprint voxel with ``u`` or ``v`` outside 0 to 7 is neither read nor
+  written, and contributes nothing to a sum
+* a segment has ``min(count, 16 - w0)`` steps, so steps past plane 15 are
+  dropped and a count above 16 is clipped the same way
+
+The test ``iu`` in -1 to 7 (and the same for ``iv``) tells whether any voxel
+of the footprint lies inside.
+
+Brick and banks
+---------------
+
+Each lane holds an 8 (u) by 8 (v) by 16 (w) brick. Lane 0 holds planes 0 to
+15 of the engine brick and lane 1 planes 16 to 31, each numbered 0 to 15
+within the lane. A ray that crosses the engine brick is sent as one segment
+to each lane.
+
+A bank is one ``fakeregfile_128x64`` macro with 128 words of 64 bits, one
+read port, one write port and a bit write mask. A word holds the voxels of
+planes ``2p`` (bits 31:0) and ``2p+1`` (bits 63:32) at one ``(u, v)``. The
+word address follows the row-times-width rule of the reference document
+"Hardware extensions for embedded image processors", section 4.2.3 (address
+generators), with the plane pair as the outer row, then ``v``, then ``u``:
+
+``addr = ((w >> 1)*4 + (v >> 1))*4 + (u >> 1)``
+
+The bank is chosen by the parity of ``u`` and ``v``,
+``bank = 2*(v & 1) + (u & 1)``. The four voxels of a footprint always differ
+in the parity of ``u``, of ``v`` or of both, so they lie in four different
+banks and a step reads one word of each bank. Lane 0 uses banks 0 to 3 and
+lane 1 banks 4 to 7.
+
+A backprojection write changes one half of the word through the mask. The
+W register therefore holds only the 32-bit result, the half select and the
+address. The result drives both halves of the write data and the half select
+drives the mask.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 10 54
+
+   * - Unit
+     - Module
+     - Per
+     - Contents
+   * - descriptor input
+     - ``ray_input``
+     - engine
+     - two-entry skid buffer on ``ray_*`` (the input register), lane
+       steering, mode barrier, one queue per lane
+   * - context file
+     - ``ray_context``
+     - lane
+     - ``CONTEXTS`` ray contexts (position, increments, plane, steps left,
+       value or tag, mode, 56-bit accumulator)
+   * - stepper and weight unit
+     - ``ray_stepper``
+     - lane
+     - round-robin issue, position update, footprint, bank addresses, half
+       selects, four weights
+   * - bank pipeline
+     - ``bank_pipe``
+     - bank
+     - A0 address register, hazard compare and forward selection, read data
+       register, write register
+   * - multiplier
+     - ``mul32x13``
+     - 4 per lane
+     - two-stage signed 32 by unsigned 13 bit multiplier
+   * - adder tree
+     - ``sum_tree``
+     - lane
+     - four products into the context's accumulator, clear on the first step
+       and read-out on the last
+   * - stall control
+     - ``stall_ctrl``
+     - engine
+     - one stall for both lanes from the distance-six compares and the sum
+       FIFO's room flag
+   * - sum output
+     - ``sum_output``
+     - engine
+     - sum FIFO and output register on ``sum_*``
+   * - brick port
+     - ``brick_port``
+     - engine
+     - load, unload, abort and discard on ``brick_in_*`` and ``brick_out_*``
+   * - register port
+     - ``cfg_port``
+     - engine
+     - ``cfg_*`` handshake, crossing to ``clk``, register file
+   * - wrappers
+     - ``bank_ram``, ``clock_gate``, ``sync_2ff``
+     -
+     - SRAM macro with gated read and write clocks, ICG cell, two-flop
+       synchronizer
+
+Sizes shared by several modules (``CONTEXTS``, ``LANE_QUEUE_DEPTH``,
+``SUM_FIFO_DEPTH``, ``SUM_FIFO_HEADROOM``) are parameters of
+``projector_pkg``.
+
+Pipeline
+--------
+
+Each lane issues at most one step per cycle. A step passes nine stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - I
+     - pick the next active context in round-robin order and read it
+   * - S
+     - position update (written back to the context), integer parts and
+       fractions, in-brick tests, four weights, bank addresses and half
+       selects
+   * - A0
+     - addresses and enables registered beside the banks, hazard compares,
+       forward selection, stall decision
+   * - R
+     - SRAM read
+   * - D
+     - the half of the read word that the step's plane selects is registered
+   * - M1, M2
+     - two-stage multiply of the voxel (forward) or the value
+       (backprojection) by the weight, with the rounding in M2
+   * - U
+     - in forward mode the adder tree adds the four products to the
+       context's accumulator, in backprojection the rounded product is added
+       to the voxel with saturation
+   * - W
+     - result, half select and address registered at the bank pins, written
+       at the end of the cycle
+
+The SRAM samples a read at the end of A0 and a write at the end of W, so the
+write of a step follows its read by exactly six cycles. This read-to-write
+distance is fixed, and the forwarding window is sized to it.
+
+Each step carries its context number, its tag or value, its mode and first
+and last flags down the pipeline. U clears the accumulator on a first step
+and hands the sum and tag to the sum FIFO on a last step, so a context can be
+refilled in the cycle after its last issue without waiting for its steps to
+drain. In backprojection the value is registered once beside each multiplier,
+so its broadcast to the eight multipliers is a single register-to-register
+hop.
+
+Hazards and forwarding
+~~~~~~~~~~~~~~~~~~~~~~
+
+Only backprojection writes the banks, and the mode barrier keeps the two modes
+apart, so hazards arise only between backprojection steps. A step in A0 is
+compared, per bank and per half word, with the updates ahead of it at
+distances one to five (stages R to U). Where several match, the newest wins,
+because it already includes the older ones. The step records the distance
+``d`` of the newest match per bank and takes that update's result from the W
+register when the update reaches W. The step is then in stage ``8 - d``, so
+the forwarded value enters at D for distance five and at the U input for
+distance one. Distance one is the back-to-back update of one voxel, and its
+loop from the W register through the forward mux, the add and saturation
+back to W must close in one cycle.
+
+At distance six the update is in W and is written at the same edge at which
+the step's read is sampled. A read that meets a same-cycle write to its
+word, in either half, stalls the engine, because the macro's read data for a
+colliding address is not defined. The compare is made again in the next
+cycle.
+
+A stall freezes both lanes from I through U, with all pipeline registers,
+the context writes and refills, the clock gates of those stages and the bank
+read enables. W completes its write and empties. Its valid flag clears, but
+its data register keeps the value just written, because steps that matched
+it still take it on their next advance. Since the steps in I to U stand
+still, the distances between them never change and the forward selections
+made in A0 stay valid. A bank's read data holds while its read clock is
+gated, so D takes it once the stall ends. After a distance-six stall, W is
+empty, so such a stall lasts one cycle. The input register and the lane
+queues go on taking descriptors during a stall.
+
+The stall has two sources, the distance-six compares of the eight banks and
+the sum FIFO's room flag. The first occurs only in backprojection and the
+second only in forward mode.
+
+Refill, mode barrier and empty segments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A free context is filled from its lane queue at most once a cycle, the
+lowest free slot first. A context becomes free in the cycle after its last
+issue.
+
+A descriptor whose mode differs from that of any descriptor in the input
+register, the lane queues, the contexts or the pipeline of either lane, up to
+and including the bank write, waits at the head of the input until both lanes
+are empty. Waiting for busy contexts alone is not enough: a one-step
+backprojection segment issued in cycle 0 writes in cycle 8, and a forward
+segment issued in cycle 3 would read in cycle 5.
+
+A segment with a count of zero takes a context and issues one empty step,
+marked first and last, that enables no bank. In forward mode it returns a
+zero sum with its tag. It counts in ``SEGMENTS`` but not in ``STEPS``.
+
+Issue policy and contexts
+-------------------------
+
+Each lane issues round-robin over its active contexts and refills free
+contexts in slot order. ``CONTEXTS`` is 4 per lane and ``LANE_QUEUE_DEPTH``
+is 10. Both were set by a cycle-level model of the two lanes, with the
+common input, the lane queues, issue, refill, the compares and the shared
+stall, run on the sustained workload. The chosen count must meet both
+throughput targets, and the requirements accept two to eight contexts. Two,
+three and four contexts meet them in the model, so the count can still move
+within that range when the first synthesis gives the cell count of a
+context.
+
+Sizing by the cycle model
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With every context active and round-robin issue, context ``a`` issues at
+cycle ``t`` and context ``(a + 6) mod CONTEXTS`` at ``t + 6``, so contexts
+``a`` and ``b`` meet at distance six when ``(b - a)`` is congruent to 6
+modulo ``CONTEXTS``.
+
+* Two contexts: each context meets itself three steps later, which is three
+  planes on and always another plane pair, so there is no stall.
+* Three contexts: each meets itself two steps later, again another plane
+  pair, with no stall.
+* Four contexts: contexts two slots apart meet (0 with 2, 1 with 3). They
+  hold different rays, and raster neighbours share voxels, so they collide
+  once segments of differing lengths scramble the refill order.
+
+The rule holds only while all slots are busy. When contexts idle or refill,
+the rotation changes, and the other pairs meet too. Every meeting costs both
+lanes a cycle, so the model runs both lanes with the shared stall and the
+common input, and the 1.5 target applies to the combined figure. A model of
+one lane doubled overstates backprojection: at a stall rate of 25% per lane,
+two independent lanes give 1.6 steps per cycle but two lanes sharing their
+stalls give 1.39.
+
+The lane queues matter on slanted views. When a ray's lane 1 segment finds
+its queue full, the head of the input blocks and lane 0 starves. The same
+model therefore also runs a slanted view (``du`` 0, ``dv`` one voxel per
+plane, 8 by 8 rays crossing plane 16), and 10 entries is the smallest depth
+that keeps it above 1.9 in forward mode. The figures for each count, refill
+policy and queue depth are in the run record Cycle model.
+
+Sum FIFO
+--------
+
+The sum FIFO has 8 entries, and the engine stalls while fewer than 4 are
+free. The stall must come from a register near the stall logic, so the FIFO
+registers its free count at each edge, and a second register beside the
+stall logic holds the room flag computed from that count. The stall in a
+cycle therefore acts on a count that is two edges old. Each lane can
+complete one segment a cycle, so up to two sums are pushed at each of those
+two edges, and four entries of headroom keep the FIFO from overflowing. The
+other four entries absorb bursts while the output drains at one sum a cycle.
+Pops only add room, so ``sum_tready`` does not enter the bound.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (943 ps) runs the engine, the streams and the register file.
+``cfg_clk`` (4 ns) runs only the pin side of the register port. The clocks
+are asynchronous. The request and the acknowledge cross through ``sync_2ff``,
+and the address, direction and data are bundled, held stable while the
+request is up.
+
+Each reset pin is synchronized by ``sync_2ff`` in its own domain. The other
+flops reset synchronously, except the register port's crossing copies and
+read data named in the interface specification and the armed flag below. The
+port keeps an armed flag in the ``cfg_clk`` domain. It is set whenever
+``cfg_req`` is sampled low, cleared when a request is taken, and is not
+cleared by either reset, so it goes on sampling during the configuration
+reset. It is known after
+power-up because both resets are held with ``cfg_req`` low. After the
+configuration reset, a request held high that was already taken is
+acknowledged, with its read data, without being performed again. An access
+cut by ``rst_n`` is performed after that reset on the registers as reset.
+The interface specification, section Resets, gives the behaviour seen at the
+ports.
+
+Every register group with an enable is behind a ``clock_gate``, whose test
+enable is ``scan_en``. The registers of stages I to U load only while the
+stall is low, so the inverted stall is part of the enable of each gate in
+those stages, together with the group's valid. The W data register holds
+through a stall and is gated the same way. Each bank's read and write clocks
+are gated by their enables, which also saves most of the macro's clock
+power. At least 85% of the flops must be behind a gate. The W valid flags,
+the synchronizers and a few control flags run on the free clock.
+
+The design has full scan with 16 chains. Chains 0 to 14 hold the ``clk``
+flops and chain 15 the ``cfg_clk`` flops, so no chain mixes the two domains.
+The timing modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en``
+at 1, both clocks at 10 ns).
+
+Sustained workload
+------------------
+
+The throughput targets are 1.9 steps per cycle in forward mode and 1.5 in
+backprojection, on the following workload.
+
+The engine brick is 8 (u) by 8 (v) by 32 (w) voxels. Lane 0 holds planes 0
+to 15, lane 1 planes 16 to 31 (its own plane numbers 0 to 15). Coordinates
+are signed 16.16 (value 65536 = one voxel).
+
+For view ``k = 0 .. 15`` (views in order):
+
+* ``du = trunc(((2*k - 15) * 65536) / 15)`` (integer division rounding toward
+  zero, from -65536 to +65536)
+* ``dv = trunc(((15 - 2*((5*k) mod 16)) * 65536) / 15)``
+
+For ray ``r = 0 .. 63`` inside a view (raster order, u fastest),
+``iu = r mod 8`` and ``iv = r div 8``.
+
+* The reference engine plane is ``c = (5*r + 3*k) mod 32``.
+* The reference point at plane ``c`` is
+  ``u_c = iu*65536 + ((r*40503 + k*9973) mod 65536) - 32768`` and
+  ``v_c = iv*65536 + ((r*30011 + k*7919) mod 65536) - 32768``.
+* The ray runs through all engine planes ``0 .. 31``. Its position at engine
+  plane ``p`` is ``u_c + (p - c)*du``, ``v_c + (p - c)*dv``.
+* For each lane ``L`` (0 then 1), the lane's planes are ``16L .. 16L+15``.
+  Take the ray's steps in those planes and keep only the first to the last
+  step whose bilinear footprint ``(floor(u), floor(v)) .. (+1, +1)`` has at
+  least one voxel inside 0..7 in both u and v (``floor(u)`` in -1..7 and
+  ``floor(v)`` in -1..7). If none remain, no segment is sent for that lane.
+  Otherwise one descriptor is sent: ``u0``, ``v0`` = the position at the
+  first kept step (must fit signed 8.16), ``du``, ``dv``,
+  ``w0`` = first kept plane - 16L, ``count`` = number of kept steps,
+  ``lane`` = L, ``mode``, ``value``.
+* Descriptors go in the order view, ray, lane.
+* Forward mode: value bits 7:0 = tag = ``(64*k + r) mod 256`` (upper bits of
+  the value field zero). Backprojection: value = the signed 32-bit number
+  ``((r*2654435761 + k*40503) mod 2^32)`` arithmetically shifted right by 12
+  (keeps products far from saturation).
+* Steps = sum of the descriptors' counts (all are already inside the
+  planes). Forward figure = steps / cycles from the first accepted descriptor
+  to the last sum. Backprojection figure = steps / cycles from the first
+  accepted descriptor to the engine being idle (last bank write).
+
+The workload has 1,405 segments and 11,552 steps, 5,778 in lane 0 and 5,774
+in lane 1, so its lane balance alone limits it to 1.999 steps per cycle. The
+reference plane spreads over all 32 planes because rays entering in planes
+0 to 7 mostly leave the brick before plane 16, which leaves lane 1 nearly
+idle and caps any engine near 1.17.
+
+The testbench loads a brick, then drives the descriptors with ``ray_tvalid``
+always high and ``sum_tready`` always high. A cycle count runs from the edge
+at which the first descriptor is taken to the edge at which the last sum is
+taken (forward) or at which the last bank write is made (backprojection),
+both edges included. ``STATUS.IDLE`` marks the end in backprojection. The
+testbench checks every sum and the final brick against the reference model
+and prints ``FIGURE forward_steps_per_cycle`` and ``FIGURE
+backprojection_steps_per_cycle``. The backprojection run also gives the
+switching activity for the power analysis.
+
+Floorplan
+---------
+
+::
+
+                   north: brick_in_* (west half), brick_out_* (east half)
+    +---------------------------------------------------------------------------+
+    |       port buffers, brick registers                                       |
+    |       +---------------+---------------+ +---+      +---++---+      +---+  |
+    |  ray  | lane 1        | lane 1        | | 4 | chan | 5 || 6 | chan | 7 | b|
+    |  and  | contexts,     | multipliers,  | |   |      |   ||   |      |   | r|
+    |  sum  | stepper       | trees, U      | +---+      +---++---+      +---+ i|
+    | ports +---------------+---------------+--------------------------------+ c|
+    |       | stall control, register file, brick sequencer (centre line)    | k|
+    |       +---------------+---------------+--------------------------------+  |
+    |       | lane 0        | lane 0        | +---+      +---++---+      +---+ b|
+    |       | contexts,     | multipliers,  | | 0 | chan | 1 || 2 | chan | 3 | u|
+    |       | stepper       | trees, U      | |   |      |   ||   |      |   | s|
+    |       +---------------+---------------+ +---+      +---++---+      +---+  |
+    |       port buffers                                                        |
+    +---------------------------------------------------------------------------+
+     clk: southwest corner   cfg_*: south, west part   scan_*: south, east part
+
+Data flows from west to east and back. Descriptors enter on the west edge,
+the contexts and steppers sit beside the input, the multipliers, trees and U
+stages lie between them and the banks, and the banks sit at the east end of
+each lane. Sums return to the west edge.
+
+Die size
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Estimate
+   * - standard cells
+     - about 50,000 (about 7,800 flops), about 5,900 um2 at about
+       0.12 um2 each
+   * - macros
+     - 8 of 8.36 by 33.6 um (281 um2), 2,250 um2
+   * - placed area
+     - about 8,150 um2
+   * - die at 52% starting utilization
+     - about 15,700 um2
+   * - die at 1.25 to 1
+     - about 140 by 112 um
+
+The floorplan script takes the cell area from the synthesized netlist and
+keeps the ratio and the utilization, so these figures are the starting
+point.
+
+Macros
+~~~~~~
+
+Each lane's four banks form a row about 10 um inside the lane's outer edge
+(north for lane 1, south for lane 0), with its east end 10 um inside the
+east edge. The macros' pins are on their west edge (M4). Banks are paired
+(0 with 1 and 2 with 3, the two banks that one brick beat writes), the left
+macro of a pair mirrored (MY) and the right one unrotated (R0), so the two
+pin edges of a pair face one channel. A channel is 17 um wide and holds the
+A0 and W registers, the compares and the read data registers of its two
+banks, with room for the hold buffers that the macro inputs need at the
+fast corner. Each macro has a 1 um keep-out, which leaves 15 um of row in a
+channel, enough for the rows to get tap cells. The two pairs stand back to
+back, their keep-outs touching, so a row is 69 um long (four macros of
+8.36 um, two channels and 2 um between the pairs) and 34 um tall. Lane 1's
+row spans about 68 to 102 um from the south edge and lane 0's about 10 to
+44 um, which leaves about 25 um on the centre line.
+
+The band between a bank row and the die edge holds the port buffers and, in
+lane 1, the brick registers. A registered brick bus runs down the east side,
+between the banks and the east edge, to lane 0.
+
+Pins and centre line
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Pins
+   * - west
+     - ``ray_*``, ``sum_*``
+   * - north
+     - ``brick_in_*`` on the west half, ``brick_out_*`` on the east half
+   * - south
+     - ``clk`` at the southwest corner, ``rst_n``, ``cfg_clk``,
+       ``cfg_rst_n`` and ``cfg_*`` on the west part, ``scan_*`` on the east
+       part
+   * - east
+     - none
+
+Signal pins use horizontal layers (M4, M6) on the west edge and vertical
+layers (M5, M7) on the north and south edges. The stall control sits on the
+centre line between the lanes, so the stall reaches both lanes with equal
+wire.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the southwest corner from the chip spine. A trunk on the
+upper signal layers reaches the centre of the die, and a balanced tree feeds
+both lanes from there, with the macros' clock pins on the same tree as the
+registers. Insertion delay is at most 350 ps and skew at most 80 ps at the
+slow corner. The ray generator and the DMA launch and capture on the same
+spine with balanced latency, so the port registers are kept near the mean
+arrival. ``cfg_clk`` has a small separate tree at the southwest.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails under the cell rows, M5 and M6 straps over the
+cells and the macros, and an M8 and M9 mesh whose M9 straps are the block's
+power pins. Signals route on M1 to M7.
+
+The macros dominate the current. A macro's Liberty view charges 1.345 pJ on
+each edge of each of its two clocks, which is about 5.8 mW when both clocks
+run every cycle, as in backprojection. The sign-off adds 3 mW a macro, so the
+eight draw up to about 70 mW. We allow 40 mW for the logic and the clock tree
+until the workload's power run gives the figure, so the block draws about
+110 mW, or 175 mA at 0.63 V.
+
+The budget is 2% per rail, 12.6 mV on VDD and 12.6 mV on VSS. We give half
+to the M8 and M9 mesh and half to the straps, rails and via stacks below it.
+The block's drop is measured from its M9 pins, which are fed along their
+length, so the mesh drop is that of an M8 strap between two M9 straps,
+loaded by the current of the band it serves. With strap
+width ``s``, a square pitch ``P``, sheet resistance ``R`` and current density
+``J``, the drop at the midpoint is
+
+``dV = J * R * P^3 / (8 * s)``
+
+The densest current is at a bank row. Four macros at 8.8 mW each draw
+56 mA, about 24 uA/um2 over the 69 by 34 um of the row, and about 30 uA/um2
+with the channel logic. The kit gives no sheet resistance for M8 and M9, and
+we take 0.40 ohm per square, as for M7. With 1 um straps, 6.3 mV allows a
+pitch of up to about 16 um. We take 12.96 um, which gives about 3.3 mV and
+leaves margin for the via stacks and the uneven current near the macros.
+This pitch is an estimate until the sign-off IR run confirms it.
+
+Timing budgets
+--------------
+
+At the slow corner (SS, 0.63 V, 100 C) the budget of one stage is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item (ps)
+     - Ordinary stage
+     - Stall path
+   * - clock period
+     - 943
+     - 943
+   * - setup uncertainty
+     - -28
+     - -28
+   * - clock to output of the launching flop
+     - -75
+     - -75
+   * - setup of the flop, or of the clock gate's enable
+     - -15
+     - -50
+   * - skew between tree branches, with the clock derate
+     - -80
+     - -80
+   * - clock at the gate ahead of its registers
+     -
+     - -55
+   * - left for logic and wire before derate
+     - 745
+     - 655
+   * - after the 5% late derate
+     - about 710
+     - about 620
+
+The flop and gate figures are those of the LVT library at the slow corner for
+moderate slews and loads. An ordinary stage therefore has about 700 ps of
+logic and wire. The stall path starts at the A0 address registers and the W
+registers beside the banks and ends at the enables of all frozen clock gates
+and bank enable in both lanes, the farthest at the west end. It has about
+620 ps. The compares and the OR tree sit beside the A0 and W registers, and
+each clock gate sits at its register group, so most of that time is wire to
+the gates. The tightest loops are the stall and the U stage (32-bit add,
+saturation and forward mux).
+
+The SRAM view is typical only (218 ps clock to output, 50 ps setup), and we
+derate it by 10% (240 ps and 55 ps). The R stage then leaves about 550 ps
+from the macro pins to the D register, and the A0 and W registers have about
+670 ps to the macro pins. Any figure that rests on this view, including
+the macro paths of the sign-off timing, is an estimate.
+
+The ports are budgeted from the mean clock arrival at the block's registers,
+so what remains inside is the period less the outside delay, the
+uncertainty, the port register's setup or clock to output and the derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 16 21 21
+
+   * - Interface
+     - Clock
+     - Outside
+     - Inside, inputs
+     - Inside, outputs
+   * - ``ray_*``, ``sum_*`` (west)
+     - ``clk``
+     - 375 ps
+     - about 500 ps
+     - about 440 ps
+   * - ``brick_in_*``, ``brick_out_*`` (north)
+     - ``clk``
+     - 470 ps
+     - about 410 ps
+     - about 350 ps
+   * - ``cfg_*`` (south)
+     - ``cfg_clk``
+     - 1.8 ns
+     - about 2.0 ns
+     - about 2.0 ns
+   * - ``scan_*`` (south)
+     - both
+     - 30% of the period
+     -
+     -
+
+Each input goes to a register near its pin and each output comes from one,
+so a port register's offset from the mean arrival comes out of these
+figures.
+
+Verification plan
+-----------------
+
+A reference model of the arithmetic, the bank layout and the brick streams
+gives the expected sums and bricks. The self-checking testbench is written
+from this plan and the interface specification and runs the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - the sustained workload in both modes, all sums and the final brick,
+       and the two throughput figures
+   * - ``hazards``
+     - backprojection segments that meet at every distance from one to six,
+       stalls while forwards are pending, back-to-back updates of one voxel,
+       modes alternating on overlapping footprints, and a one-step
+       backprojection followed two cycles later by a forward segment through
+       the same voxel
+   * - ``random``
+     - random descriptors in both modes with random stream handshakes,
+       including zero counts and segments clipped at plane 15
+   * - ``transpose``
+     - backprojection is the transpose of forward projection, up to the
+       rounding of each product, on a random brick
+   * - ``extremes``
+     - voxels and values at the signed 32-bit limits, saturation, full
+       16-step sums at the accumulator's largest magnitude, coordinates at
+       the edges of the 8.16 and 2.16 ranges
+   * - ``brick``
+     - load and unload layout, framing errors, LOAD and UNLOAD with all
+       contexts busy and the queues full, aborts at any beat with a beat
+       offered, a second abort, back-to-back commands
+   * - ``registers``
+     - every register and command, reserved addresses, counters, sticky
+       errors, ``HALT``
+   * - ``resets``
+     - each reset alone in mid-traffic and at every phase of a register
+       access, a request held across a reset, and an access in the first
+       cycle after each reset ends
+
+The project's own scripts cover what the sign-off command does not measure:
+
+* a scan shift simulation through all chains of the final netlist
+* a four-state simulation in which no control output is unknown after reset
+* the share of gated flops (at least 85%) on the synthesized and final
+  netlists
+* the share of SLVT cells (at most 28%)
+* clock insertion delay (at most 350 ps) and skew (at most 80 ps)
+* floorplan checks on the placed design: utilization, aspect ratio,
+  keep-outs, pin sides, macro orientation, scan chains and routing layers
