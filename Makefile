@@ -1,0 +1,80 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN := projector
+BUILD_DIR ?= build/$(DESIGN)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard sdc/*.sdc)
+LAYOUT_FILES := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+
+export FLOW_HOME
+export RESULTS_DIR := $(BUILD_DIR)
+export REPORTS_DIR := $(BUILD_DIR)/reports
+export NETLIST := $(BUILD_DIR)/1_synth.v
+
+# CONTENT STAMPS
+# A stage's stamp is named by the hash of its inputs and of the stage before it,
+# so a stage is redone when their content changes, never because of a date.
+stage_key = $(shell (echo $(1); cat /dev/null $(sort $(2)) | sha256sum) | sha256sum | cut -c1-16)
+drop_stale = $(if $(wildcard $(2)),,$(shell rm -f $(BUILD_DIR)/stamps/$(1).*))
+
+SYNTH_KEY := $(call stage_key,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
+FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(LAYOUT_FILES) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl)
+PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),$(LAYOUT_FILES) flow/place.tcl flow/scan.tcl flow/pins.tcl)
+$(call drop_stale,synth,$(BUILD_DIR)/1_synth.v)
+$(call drop_stale,floorplan,$(BUILD_DIR)/2_floorplan.odb)
+$(call drop_stale,place,$(BUILD_DIR)/3_place.odb)
+
+SYNTH_STAMP := $(BUILD_DIR)/stamps/synth.$(SYNTH_KEY)
+FLOORPLAN_STAMP := $(BUILD_DIR)/stamps/floorplan.$(FLOORPLAN_KEY)
+PLACE_STAMP := $(BUILD_DIR)/stamps/place.$(PLACE_KEY)
+
+.PHONY: synth floorplan place check-floorplan early equiv ci-flow clean-flow
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+place: $(PLACE_STAMP)
+
+# SYNTHESIS
+$(SYNTH_STAMP):
+	rm -f $(BUILD_DIR)/stamps/synth.* && mkdir -p $(BUILD_DIR)/stamps $(BUILD_DIR)/synth $(REPORTS_DIR)
+	rm -rf $(BUILD_DIR)/synth/stages
+	$(call synth_run,$(BUILD_DIR)/synth,sdc/func.sdc,$(RTL_FILES)) > $(BUILD_DIR)/synth/synth.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/synth/synth.log; exit 1)
+	cp $(BUILD_DIR)/synth/synth.v $(NETLIST)
+	touch $@
+
+# FLOORPLAN
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	rm -f $(BUILD_DIR)/stamps/floorplan.*
+	$(call pnr_run,flow/floorplan.tcl,$(BUILD_DIR)/2_floorplan.log) > /dev/null \
+	  || (tail -20 $(BUILD_DIR)/2_floorplan.log; exit 1)
+	touch $@
+
+# PLACEMENT
+$(PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	rm -f $(BUILD_DIR)/stamps/place.*
+	$(call pnr_run,flow/place.tcl,$(BUILD_DIR)/3_place.log) > /dev/null \
+	  || (tail -20 $(BUILD_DIR)/3_place.log; exit 1)
+	touch $@
+
+# CHECKS
+check-floorplan: $(PLACE_STAMP)
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/2_floorplan.def \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl | grep -E '^(PASS|FAIL|[0-9]+ passed)'
+	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/3_place.def \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl | grep -E '^(PASS|FAIL|[0-9]+ passed)'
+
+early: $(PLACE_STAMP)
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def --out $(BUILD_DIR)/signoff_early
+
+equiv: $(PLACE_STAMP)
+	$(call reference_run,$(BUILD_DIR)/reference.v,$(RTL_FILES)) > $(BUILD_DIR)/reference.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/reference.log; exit 1)
+	$(call equiv_run,$(BUILD_DIR)/equiv,$(BUILD_DIR)/reference.v,$(BUILD_DIR)/3_place.v,$(BUILD_DIR)/synth/stages)
+
+ci-flow: check-floorplan early equiv
+
+clean-flow:
+	rm -rf $(BUILD_DIR)

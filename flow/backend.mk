@@ -1,0 +1,98 @@
+HANDOFF_DIR ?= build/handoff
+ECO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+BACKEND_SETUP := $(LAYOUT_FILES) flow/setup_corners.tcl
+
+# CONTENT STAMPS
+CTS_KEY := $(call stage_key,$(PLACE_KEY),$(BACKEND_SETUP) flow/cts.tcl)
+ROUTE_KEY := $(call stage_key,$(CTS_KEY),$(BACKEND_SETUP) flow/route.tcl flow/bank_edges.tcl)
+FINISH_KEY := $(call stage_key,$(ROUTE_KEY),$(BACKEND_SETUP) flow/finish.tcl)
+GDS_KEY := $(call stage_key,$(FINISH_KEY),flow/gds.py)
+HANDOFF_KEY := $(call stage_key,$(GDS_KEY),$(BACKEND_SETUP) flow/handoff.tcl)
+PICTURE_KEY := $(call stage_key,$(FINISH_KEY),flow/settings.tcl flow/picture.tcl)
+ECO_KEY := $(call stage_key,$(FINISH_KEY),$(BACKEND_SETUP) flow/eco.tcl flow/bank_edges.tcl $(wildcard $(ECO_PARASITICS)/*.spef))
+$(call drop_stale,cts,$(BUILD_DIR)/4_cts.odb)
+$(call drop_stale,route,$(BUILD_DIR)/5_route.odb)
+$(call drop_stale,finish,$(BUILD_DIR)/6_final.odb)
+$(call drop_stale,gds,$(BUILD_DIR)/6_final.gds)
+$(call drop_stale,handoff,$(HANDOFF_DIR)/$(DESIGN).lef)
+$(call drop_stale,picture,$(BUILD_DIR)/layout.png)
+$(call drop_stale,eco,$(BUILD_DIR)/7_eco.odb)
+
+CTS_STAMP := $(BUILD_DIR)/stamps/cts.$(CTS_KEY)
+ROUTE_STAMP := $(BUILD_DIR)/stamps/route.$(ROUTE_KEY)
+FINISH_STAMP := $(BUILD_DIR)/stamps/finish.$(FINISH_KEY)
+GDS_STAMP := $(BUILD_DIR)/stamps/gds.$(GDS_KEY)
+HANDOFF_STAMP := $(BUILD_DIR)/stamps/handoff.$(HANDOFF_KEY)
+PICTURE_STAMP := $(BUILD_DIR)/stamps/picture.$(PICTURE_KEY)
+ECO_STAMP := $(BUILD_DIR)/stamps/eco.$(ECO_KEY)
+
+.PHONY: cts route finish gds handoff layout-picture eco check-clock-tree
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+finish: $(FINISH_STAMP)
+gds: $(GDS_STAMP)
+handoff: $(HANDOFF_STAMP)
+layout-picture: $(PICTURE_STAMP)
+eco: $(ECO_STAMP)
+
+# CLOCK TREE
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(BUILD_DIR)/stamps/cts.*
+	$(call pnr_run,flow/cts.tcl,$(BUILD_DIR)/4_cts.log) > /dev/null \
+	  || (tail -20 $(BUILD_DIR)/4_cts.log; exit 1)
+	touch $@
+
+# ROUTING
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	rm -f $(BUILD_DIR)/stamps/route.*
+	$(call pnr_run,flow/route.tcl,$(BUILD_DIR)/5_route.log) > /dev/null \
+	  || (tail -20 $(BUILD_DIR)/5_route.log; exit 1)
+	touch $@
+
+# FINAL REPORTS AND VIEWS
+$(FINISH_STAMP): | $(ROUTE_STAMP)
+	rm -f $(BUILD_DIR)/stamps/finish.*
+	$(call pnr_run,flow/finish.tcl,$(BUILD_DIR)/6_final.log) > /dev/null \
+	  || (tail -20 $(BUILD_DIR)/6_final.log; exit 1)
+	touch $@
+
+# GDS
+$(GDS_STAMP): | $(FINISH_STAMP)
+	rm -f $(BUILD_DIR)/stamps/gds.*
+	$(KLAYOUT_PYTHON) flow/gds.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds > $(BUILD_DIR)/6_final_gds.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/6_final_gds.log; exit 1)
+	touch $@
+
+# HAND-OFF VIEWS
+# One session for each corner, so that each timing view has its own corner alone.
+$(HANDOFF_STAMP): | $(GDS_STAMP)
+	rm -f $(BUILD_DIR)/stamps/handoff.*
+	rm -rf $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
+	    $(call pnr_run,flow/handoff.tcl,$(BUILD_DIR)/8_handoff_$$corner.log) > /dev/null \
+	    || { tail -20 $(BUILD_DIR)/8_handoff_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+# LAYOUT PICTURE
+$(PICTURE_STAMP): | $(FINISH_STAMP)
+	rm -f $(BUILD_DIR)/stamps/picture.*
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(BUILD_DIR)/layout.png \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD_DIR)/layout_picture.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/layout_picture.log; exit 1)
+	test -s $(BUILD_DIR)/layout.png
+	touch $@
+
+# ECO ON THE ROUTED DATABASE
+$(ECO_STAMP): | $(FINISH_STAMP)
+	rm -f $(BUILD_DIR)/stamps/eco.*
+	ECO_PARASITICS=$(ECO_PARASITICS) $(call pnr_run,flow/eco.tcl,$(BUILD_DIR)/7_eco.log) > /dev/null \
+	  || (tail -20 $(BUILD_DIR)/7_eco.log; exit 1)
+	touch $@
+
+# CLOCK TREE CHECK
+check-clock-tree: $(FINISH_STAMP)
+	CHECK_DEF=$(BUILD_DIR)/6_final.def CHECK_SPEF=$(BUILD_DIR)/6_final.spef \
+	  openroad -exit -no_init -no_splash scripts/clock_tree_check.tcl | grep -E '^(PASS|FAIL|clock_tree:)'

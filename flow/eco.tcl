@@ -1,0 +1,102 @@
+source flow/settings.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set design_input $results/6_final.odb
+set ::clock_tree_built 1
+source flow/setup_corners.tcl
+set block [ord::get_db_block]
+
+# PARASITICS
+# The sign-off run's own extraction is read where it exists, so the repair sees the slack that
+# sign-off saw. Without it the routed database is extracted here.
+set signoff_parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
+set read_from {}
+foreach corner $corners {
+  set found [glob -nocomplain $signoff_parasitics/[dict get {slow SS fast FF} $corner]*.spef]
+  if {[llength $found] == 1} {
+    read_spef -corner $corner [lindex $found 0]
+    lappend read_from [lindex $found 0]
+  }
+}
+if {[llength $read_from] != [llength $corners]} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set read_from {extraction of the routed database}
+}
+puts "eco: parasitics from [join $read_from {, }]"
+foreach corner $corners {
+  puts "eco: before $corner setup wns [worst_slack -max -corner $corner] hold wns [worst_slack -min -corner $corner]"
+}
+
+# CELLS BEFORE THE ECO
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+set setup_margin 5.0
+set hold_margin 3.0
+remove_fillers
+source flow/bank_edges.tcl
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# CHANGED NETS
+# Every net on a cell that is new, moved or resized loses its wires, so that the router
+# connects it afresh to the pins where they now are.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+
+# DETAILED ROUTE
+# Routing is the one step that takes eight threads.
+set_thread_count 8
+detailed_route -output_drc $reports/7_eco_drc.rpt -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
+set_thread_count $thread_count
+foreach obstruction $bank_edge_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
+set antenna_violations [check_antennas -report_file $reports/7_eco_antenna.rpt]
+if {$antenna_violations > 0} {
+  error "eco: $antenna_violations antenna violations, see $reports/7_eco_antenna.rpt"
+}
+
+# FILL
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ECO DATABASE
+write_db $results/7_eco.odb
+write_def $results/7_eco.def
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner $corners {
+  puts "eco: after $corner setup wns [worst_slack -max -corner $corner] hold wns [worst_slack -min -corner $corner]"
+}

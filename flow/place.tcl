@@ -1,0 +1,47 @@
+source flow/settings.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set design_input $results/2_floorplan.odb
+source flow/setup.tcl
+source flow/scan.tcl
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+
+# SCAN SWAP
+swap_scan_flops
+
+# FIRST PLACEMENT
+global_placement -skip_io -density $place_density
+
+# SCAN STITCH
+stitch_scan_chains $scan_chains $config_chain $scan_band_height
+
+# PINS
+source flow/pins.tcl
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+
+# A few weak adder cells drive placed wires that synthesis did not foresee,
+# so setup is repaired once here rather than left to the clock tree stage.
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+detailed_placement
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -format full_clock_expanded > $reports/3_place_setup.rpt
+report_worst_slack -max > $reports/3_place_slack.rpt
+report_wns >> $reports/3_place_slack.rpt
+report_tns >> $reports/3_place_slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+report_design_area > $reports/3_place_area.rpt
+report_cell_usage > $reports/3_place_cells.rpt
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog -remove_cells [list $tap_master] $results/3_place.v

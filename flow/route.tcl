@@ -1,0 +1,77 @@
+source flow/settings.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set design_input $results/4_cts.odb
+set ::clock_tree_built 1
+source flow/setup_corners.tcl
+
+# LAYERS
+# Signals route on M2 to M7, with pin access on M1, and clock nets above the leaves from M4 up.
+# M8 and M9 carry only the power mesh.
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+
+# The lower layers lose more capacity to pin access and the rails, so they are derated harder.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4-$signal_layer_top 0.10
+
+# BANK PIN EDGES
+source flow/bank_edges.tcl
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+
+# REPAIR
+set setup_margin 5.0
+set hold_margin 5.0
+estimate_parasitics -global_routing
+foreach corner $corners {
+  puts "route: global route $corner setup wns [worst_slack -max -corner $corner] hold wns [worst_slack -min -corner $corner]"
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+foreach corner $corners {
+  puts "route: repaired $corner setup wns [worst_slack -max -corner $corner] hold wns [worst_slack -min -corner $corner]"
+}
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/5_1_grt_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.rpt
+write_db $results/5_1_grt.odb
+
+# DETAILED ROUTE
+# Routing is the one step that takes eight threads.
+set_thread_count 8
+detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
+set_thread_count $thread_count
+foreach obstruction $bank_edge_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# ANTENNAS
+# The ASAP7 technology LEF carries no antenna rules and the kit has no diode cell, so the check
+# is kept to see that nothing is reported, and a report of any violation stops the stage.
+set antenna_violations [check_antennas -report_file $reports/5_2_route_antenna.rpt]
+if {$antenna_violations > 0} {
+  error "route: $antenna_violations antenna violations, see $reports/5_2_route_antenna.rpt"
+}
+
+# FILL
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# FINAL DATABASE
+# The database and the DEF are written ahead of any extraction, which drops the router's patches.
+write_db $results/5_route.odb
+write_def $results/5_route.def

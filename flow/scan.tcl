@@ -1,0 +1,188 @@
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavour]} {
+    return SDFHx${drive}_ASAP7_75t_$flavour
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  set block [ord::get_db_block]
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Every plain flop is rebuilt as its scan twin under the same name, so that
+# registers keep their names for the equivalence check.
+proc swap_scan_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential]} continue
+    if {[string match ICG* [$master getName]] || [$master isBlock]} continue
+    set twin [scan_twin [$master getName]]
+    if {$twin eq ""} {
+      error "[$inst getName]: [$master getName] has no scan twin"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  global_connect
+  puts "scan: $swapped flops swapped for scan flops"
+}
+
+# The clock port behind a clock pin, through buffers, inverters and clock gates.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input ""
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} { set input $term }
+    }
+    if {$input eq ""} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Flops in snake order over horizontal bands, with each synchronizer's first
+# stage followed by its second, so that no chain ends on a first stage.
+proc snake_units {flops band_height} {
+  set by_name {}
+  foreach inst $flops { dict set by_name [$inst getName] $inst }
+  set keyed {}
+  foreach inst $flops {
+    set name [$inst getName]
+    if {[regexp {^(.*)\.q(\$.*)?$} $name -> prefix suffix] && [dict exists $by_name "$prefix.stage1$suffix"]} continue
+    set unit [list $inst]
+    if {[regexp {^(.*)\.stage1(\$.*)?$} $name -> prefix suffix]} {
+      if {![dict exists $by_name "$prefix.q$suffix"]} {
+        error "$name: its second stage is not in the same domain"
+      }
+      lappend unit [dict get $by_name "$prefix.q$suffix"]
+    }
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / $band_height)}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $name $unit]
+  }
+  set units {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lappend units [lindex $entry 3]
+  }
+  return $units
+}
+
+proc split_units {units chains} {
+  set total 0
+  foreach unit $units { incr total [llength $unit] }
+  set parts {}
+  set part {}
+  set done 0
+  foreach unit $units {
+    lappend part {*}$unit
+    incr done [llength $unit]
+    if {$done >= ($total * ([llength $parts] + 1)) / $chains && [llength $parts] < $chains - 1} {
+      lappend parts $part
+      set part {}
+    }
+  }
+  lappend parts $part
+  return $parts
+}
+
+proc connect_chain {index flops} {
+  set block [ord::get_db_block]
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $net
+  }
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst]
+  }
+
+  # The RTL ties scan_out low behind a port buffer: feed that buffer from the chain.
+  set port_net [$scan_out getNet]
+  set driver ""
+  foreach term [$port_net getITerms] {
+    if {[$term isOutputSignal]} { set driver $term }
+  }
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set tie_net [$input getNet]
+    $input connect $net
+  } else {
+    set tie_net $port_net
+    $scan_out disconnect
+    $scan_out connect $net
+  }
+  remove_dead_ties $tie_net
+}
+
+proc remove_dead_ties {net} {
+  if {$net eq "NULL"} return
+  set loads 0
+  set ties {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { lappend ties [$term getInst] } else { incr loads }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach tie $ties { odb::dbInst_destroy $tie }
+    odb::dbNet_destroy $net
+  }
+}
+
+proc stitch_scan_chains {chains config_chain band_height} {
+  set block [ord::get_db_block]
+  set domains {clk {} cfg_clk {}}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set root [clock_root [$inst findITerm CLK]]
+    if {![dict exists $domains $root]} {
+      error "[$inst getName]: clock pin traces to '$root'"
+    }
+    dict lappend domains $root $inst
+  }
+
+  set compute [split_units [snake_units [dict get $domains clk] $band_height] [expr {$chains - 1}]]
+  set config [lindex [split_units [snake_units [dict get $domains cfg_clk] $band_height] 1] 0]
+  set index 0
+  foreach part $compute {
+    if {$index == $config_chain} { incr index }
+    connect_chain $index $part
+    puts "scan: chain $index clk [llength $part] flops"
+    incr index
+  }
+  connect_chain $config_chain $config
+  puts "scan: chain $config_chain cfg_clk [llength $config] flops"
+}

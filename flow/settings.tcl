@@ -1,0 +1,45 @@
+# DESIGN
+set design_name projector
+set thread_count 4
+
+# FLOORPLAN
+set die_aspect 1.25               ;# width over height
+set core_utilization 0.52
+set core_margin_x 2.052           ;# 38 sites
+set core_margin_y 2.160           ;# 8 rows
+set site_name asap7sc7p5t
+set bank_master fakeregfile_128x64
+set bank_row_inset 10.0           ;# bank row to the lane's outer die edge
+set bank_east_band 6.0            ;# room for the brick bus down the east side
+set bank_channel 12.0             ;# between two pin edges of a pair
+set bank_back_gap 4.0             ;# between the back edges of two pairs
+set macro_halo 2.0                ;# keep-out ring around each macro
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 24.0
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set clock_corner_span 6.0         ;# clk and the resets lie this close to the southwest corner
+set reset_span 16.0
+
+# POWER
+set rail_width 0.018
+set strap_m5_width 0.120
+set strap_m5_pitch 5.400
+set strap_m6_width 0.288
+set strap_m6_pitch 5.400
+set mesh_width 1.600
+set mesh_pitch 12.000
+
+# ROUTING
+set signal_layer_bottom M2
+set signal_layer_top M7
+set clock_layer_bottom M4
+set power_layers {M8 M9}
+
+# PLACEMENT
+set place_density 0.62
+set scan_chains 16
+set config_chain 15               ;# the chain that holds the cfg_clk flops
+set scan_band_height 4.32         ;# 16 rows, for stitching by location

@@ -1,0 +1,54 @@
+include = "signoff/projector.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/projector/1_synth.v"
+def = "build/projector/6_final.def"
+gds = "build/projector/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into 16 chains after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through sync_2ff in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the synchronizer stages are chain links, loaded from scan_in"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.transfer_request", "u_cfg_port.acknowledge"]
+reason = "four-phase request and acknowledge of the register port, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.hold_address", "u_cfg_port.hold_write", "u_cfg_port.hold_wdata", "u_cfg_port.read_data"]
+reason = "address, write data and read data are held while the request or acknowledge crosses, and are loaded through clock gates enabled from the synchronized handshake"
+
+[power]
+mode = "func"
+# Feed points on the M9 straps, which the grid lays 12 um apart from the core's
+# lower left corner, in a 36 by 60 um array as the top's bumps will be.
+sources.VDD = [["M9", 23.052, 30.0], ["M9", 59.052, 30.0], ["M9", 95.052, 30.0], ["M9", 131.052, 30.0], ["M9", 23.052, 90.0], ["M9", 59.052, 90.0], ["M9", 95.052, 90.0], ["M9", 131.052, 90.0]]
+sources.VSS = [["M9", 17.052, 30.0], ["M9", 53.052, 30.0], ["M9", 89.052, 30.0], ["M9", 125.052, 30.0], ["M9", 17.052, 90.0], ["M9", 53.052, 90.0], ["M9", 89.052, 90.0], ["M9", 125.052, 90.0]]
