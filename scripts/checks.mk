@@ -1,0 +1,44 @@
+# OWN CHECKS
+# Scripts for the targets that sign-off does not measure. The simulator command
+# comes from tools/tools.mk as sim_run, with the top and a file list.
+SYNTH_NETLIST ?= $(NETLIST)
+FINAL_NETLIST ?= $(BUILD_DIR)/3_place.v
+FINAL_STAGE ?= place
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+CHECKS_DIR := $(BUILD_DIR)/checks
+CHECK_ENV := CHECKS_DIR=$(CHECKS_DIR) SIM_RUN='$(call sim_run,$$1,$$2)'
+
+.PHONY: own-checks check-gating check-vt check-size check-reset check-scan check-negative
+own-checks: check-negative check-size check-gating check-vt check-reset check-scan
+
+check-size: synth
+	python3 scripts/size_check.py $(SYNTH_NETLIST)
+
+check-gating: $(FINAL_STAGE)
+	python3 scripts/gated_flops.py $(FINAL_NETLIST)
+
+check-vt: $(FINAL_STAGE)
+	python3 scripts/vt_share.py $(FINAL_NETLIST)
+
+check-reset: synth
+	$(CHECK_ENV) scripts/reset_check.sh rtl
+	$(CHECK_ENV) scripts/reset_check.sh netlist $(SYNTH_NETLIST)
+
+check-scan: $(FINAL_STAGE)
+	$(CHECK_ENV) scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAINS)
+
+# NEGATIVE CASES
+# Each check must reject these inputs with FAIL and exit status 1.
+expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out" | tail -3; \
+  if [ $$status -ne 1 ] || ! echo "$$out" | grep -q "$(2)"; then echo "not rejected: $(1)"; exit 1; fi
+
+check-negative:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call expect_fail,python3 scripts/gated_flops.py tests/cases/checks_bad.v,^gated flops: 2 of 4)
+	@$(call expect_fail,python3 scripts/vt_share.py tests/cases/checks_bad.v,^SLVT share: 62.5%)
+	@$(call expect_fail,python3 scripts/gated_flops.py tests/cases/checks_unparsed.v,connections must be by name)
+	@python3 -c 'print("module oversize (a);\n  input a;"); \
+	  [print(f"  INVx1_ASAP7_75t_L u_{index} (.A(a));") for index in range(75001)]; print("endmodule")' \
+	  > $(CHECKS_DIR)/oversize.v
+	@$(call expect_fail,python3 scripts/size_check.py $(CHECKS_DIR)/oversize.v,^cells: 75001)
+	@echo "PASS: every negative case was rejected"
