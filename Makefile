@@ -78,3 +78,35 @@ ci-flow: check-floorplan early equiv
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+include flow/backend.mk
+
+FINAL_NETLIST := $(BUILD_DIR)/6_final.v
+FINAL_STAGE := finish
+include scripts/checks.mk
+
+# MODELS
+.PHONY: model-check cases
+model-check:
+	python3 model/test_model.py
+	python3 model/cycle_model.py --check
+
+cases:
+	python3 model/make_cases.py
+	git diff --exit-code tests/cases
+
+# SIMULATION
+# One bench run in the simulator, e.g. make sim TEST=hazards
+TEST ?= workload
+.PHONY: sim bench
+sim:
+	mkdir -p $(BUILD_DIR)/sim
+	$(call sim_run,projector_tb,tb/files.f) +test=$(TEST) | tee $(BUILD_DIR)/sim/$(TEST).log | tail -5
+
+# The testbench, its design rules and mutants, as the sign-off command runs them
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_bench
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci: model-check bench ci-flow check-negative check-size check-gating check-vt

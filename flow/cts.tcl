@@ -63,7 +63,7 @@ clock_tree_synthesis -root_buf $tree_root_cell -buf_list $tree_cells \
 # CLOCK TREE BUILT
 # Port budgets now count from the mean register arrival, so the mode's constraints are read again.
 set ::clock_tree_built 1
-read_sdc sdc/func.sdc
+read_sdc $mode_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
@@ -74,8 +74,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
-# The scan shift paths from QN to the next SI need most of the hold repair. The delay cells,
-# which the flow keeps out of logic, pad them in far less area than buffers.
+# Most hold repair falls on the scan paths from QN to the next SI. The delay cells, which the
+# flow keeps out of logic, are freed for this repair alone.
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -8,19 +8,28 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # The sign-off run's own extraction is read where it exists, so the repair sees the slack that
-# sign-off saw. Without it the routed database is extracted here.
+# sign-off saw. A file older than the routed database belongs to an earlier layout and would
+# misplace every repair, so it is skipped, and the routed database is extracted here instead.
 set signoff_parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
-set read_from {}
+set spef_files {}
 foreach corner $corners {
   set found [glob -nocomplain $signoff_parasitics/[dict get {slow SS fast FF} $corner]*.spef]
-  if {[llength $found] == 1} {
-    read_spef -corner $corner [lindex $found 0]
-    lappend read_from [lindex $found 0]
+  if {[llength $found] == 1 && [file mtime [lindex $found 0]] >= [file mtime $design_input]} {
+    dict set spef_files $corner [lindex $found 0]
   }
 }
-if {[llength $read_from] != [llength $corners]} {
+if {[dict size $spef_files] == [llength $corners]} {
+  dict for {corner path} $spef_files {
+    read_spef -corner $corner $path
+  }
+  set read_from [dict values $spef_files]
+} else {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set read_from {extraction of the routed database}
+  write_spef $results/7_eco_before.spef
+  foreach corner $corners {
+    read_spef -corner $corner $results/7_eco_before.spef
+  }
+  set read_from [list "extraction of $design_input"]
 }
 puts "eco: parasitics from [join $read_from {, }]"
 foreach corner $corners {
@@ -35,7 +44,7 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 set setup_margin 5.0
-set hold_margin 3.0
+set hold_margin 5.0
 remove_fillers
 source flow/bank_edges.tcl
 global_route -start_incremental
@@ -95,8 +104,12 @@ check_placement
 # ECO DATABASE
 write_db $results/7_eco.odb
 write_def $results/7_eco.def
+drt::check_drc -output_file $reports/7_eco_check_drc.rpt
 
+# SLACK AFTER THE ECO
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/7_eco.spef
 foreach corner $corners {
+  read_spef -corner $corner $results/7_eco.spef
   puts "eco: after $corner setup wns [worst_slack -max -corner $corner] hold wns [worst_slack -min -corner $corner]"
 }

@@ -6,12 +6,16 @@ read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform_dir/lef/$bank_master.lef
 read_def $::env(PICTURE_DEF)
 
-# The supply mesh would cover the die, and display controls need the GUI. The supply wires are
-# taken out of this session's copy of the layout, and M9, which holds only the supply pins, is hidden.
+# The picture shows the cells, the banks and the clock network. Supply and signal wires would
+# cover the die, and display controls need the GUI, so they are taken out of this session's copy
+# of the layout, and M9, which holds only the supply pins, is hidden.
 foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial]} continue
-  foreach wire [$net getSWires] {
-    odb::dbSWire_destroy $wire
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  } elseif {[$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 

@@ -13,11 +13,16 @@ swap_scan_flops
 global_placement -skip_io -density $place_density
 
 # SCAN STITCH
-stitch_scan_chains $scan_chains $config_chain $scan_band_height
+stitch_scan_chains $scan_chains $config_chain $scan_band_height $results/scan_chains.txt
 
 # PINS
 source flow/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# PORT BUFFERS
+# Every port that switches gets its own buffer, so that the outside load and
+# driver meet one known cell.
+buffer_ports
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density

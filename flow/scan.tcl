@@ -117,7 +117,7 @@ proc split_units {units chains} {
   return $parts
 }
 
-proc connect_chain {index flops} {
+proc connect_chain {index flops report} {
   set block [ord::get_db_block]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -126,9 +126,12 @@ proc connect_chain {index flops} {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     $scan_in connect $net
   }
+  set position 0
   foreach inst $flops {
     [$inst findITerm SI] connect $net
     set net [output_net $inst]
+    puts $report "$index $position [$inst getName]"
+    incr position
   }
 
   # The RTL ties scan_out low behind a port buffer: feed that buffer from the chain.
@@ -162,8 +165,9 @@ proc remove_dead_ties {net} {
   }
 }
 
-proc stitch_scan_chains {chains config_chain band_height} {
+proc stitch_scan_chains {chains config_chain band_height report_file} {
   set block [ord::get_db_block]
+  set report [open $report_file w]
   set domains {clk {} cfg_clk {}}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -179,10 +183,11 @@ proc stitch_scan_chains {chains config_chain band_height} {
   set index 0
   foreach part $compute {
     if {$index == $config_chain} { incr index }
-    connect_chain $index $part
+    connect_chain $index $part $report
     puts "scan: chain $index clk [llength $part] flops"
     incr index
   }
-  connect_chain $config_chain $config
+  connect_chain $config_chain $config $report
   puts "scan: chain $config_chain cfg_clk [llength $config] flops"
+  close $report
 }
