@@ -87,7 +87,8 @@ Ports
 Every output of the ``clk`` domain comes from a register, except that the
 valid and ready outputs are also forced low while the synchronized compute
 reset is asserted (see Resets). ``cfg_ack`` and ``cfg_rdata`` come from
-``cfg_clk`` registers.
+``cfg_clk`` registers and are forced low while the synchronized
+configuration reset is asserted.
 
 Ray descriptors
 ---------------
@@ -287,8 +288,9 @@ resource is fixed below, or the order is stated to be free.
      - The forward segment sees every update of every backprojection segment
        accepted before it. A descriptor whose mode differs from the mode of
        any descriptor still queued, held by a context or in flight (up to
-       the bank write) waits at the head of the input, and ``ray_tready``
-       stays low, until both lanes are empty.
+       the bank write) waits at the head of the input until both lanes are
+       empty. The input's skid register may take one more descriptor before
+       ``ray_tready`` falls.
    * - Backprojection segment accepted after a forward segment
      - The forward sum does not include the later updates, by the same rule.
    * - Sums of segments in flight
@@ -312,7 +314,8 @@ resource is fixed below, or the order is stated to be free.
    * - ABORT during an unload
      - A beat already offered stays offered until it is taken. Then, unless
        that beat carried ``tlast``, one more beat of zeros with ``tlast`` set
-       closes the packet.
+       closes the packet. An unload aborted before its first beat sends that
+       zero beat alone.
    * - ABORT with nothing waiting or running
      - No effect.
    * - Load beat with early or missing ``tlast``
@@ -329,13 +332,14 @@ Resets
 
 ``rst_n`` and ``cfg_rst_n`` are synchronized in their own domains by two
 flip-flops. Each reset takes effect two cycles of its clock after the pin
-falls and ends two cycles after it rises. Every flip-flop resets
-synchronously, except the synchronizer stages, the compute side's copies of
-the register address and write data, and its read data register, which have
-no reset. The configuration side's sample of ``cfg_req`` and its flag that
-``cfg_req`` has been seen low since the last request was taken are not reset
-either. The flag is set by every low sample of ``cfg_req``, during a reset
-too, and cleared when a request is taken. At power-up both resets must be asserted for at least eight
+falls and ends two cycles after it rises. Every control flip-flop resets
+synchronously. Wide data registers behind a valid bit have no reset, nor do
+the synchronizer stages, the compute side's copies of the register address
+and write data, and its read data register. The configuration side's sample
+of ``cfg_req`` and its flag that ``cfg_req`` has been seen low since the
+last request was taken are not reset either. The flag is set by every low
+sample of ``cfg_req``, during a reset too, and cleared when a request is
+taken. At power-up both resets must be asserted for at least eight
 ``cfg_clk`` cycles with ``cfg_req`` low.
 
 While the synchronized compute reset is asserted:
