@@ -1,23 +1,23 @@
 HANDOFF_DIR ?= build/handoff
-ECO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 BACKEND_SETUP := $(LAYOUT_FILES) flow/setup_corners.tcl
 
 # CONTENT STAMPS
 CTS_KEY := $(call stage_key,$(PLACE_KEY),$(BACKEND_SETUP) flow/cts.tcl)
 ROUTE_KEY := $(call stage_key,$(CTS_KEY),$(BACKEND_SETUP) flow/route.tcl flow/bank_edges.tcl)
-FINISH_KEY := $(call stage_key,$(ROUTE_KEY),$(BACKEND_SETUP) flow/finish.tcl)
+ECO_KEY := $(call stage_key,$(ROUTE_KEY),$(BACKEND_SETUP) flow/eco.tcl flow/bank_edges.tcl)
+FINISH_KEY := $(call stage_key,$(ECO_KEY),$(BACKEND_SETUP) flow/finish.tcl)
 GDS_KEY := $(call stage_key,$(FINISH_KEY),flow/gds.py)
 HANDOFF_KEY := $(call stage_key,$(GDS_KEY),$(BACKEND_SETUP) flow/handoff.tcl)
 PICTURE_KEY := $(call stage_key,$(FINISH_KEY),flow/settings.tcl flow/picture.tcl)
-ECO_KEY := $(call stage_key,$(FINISH_KEY),$(BACKEND_SETUP) flow/eco.tcl flow/bank_edges.tcl $(wildcard $(ECO_PARASITICS)/*.spef))
 $(call drop_stale,cts,$(BUILD_DIR)/4_cts.odb)
 $(call drop_stale,route,$(BUILD_DIR)/5_route.odb)
 $(call drop_stale,finish,$(BUILD_DIR)/6_final.odb)
 $(call drop_stale,gds,$(BUILD_DIR)/6_final.gds)
 $(call drop_stale,handoff,$(HANDOFF_DIR)/$(DESIGN).lef)
 $(call drop_stale,picture,$(BUILD_DIR)/layout.png)
-$(call drop_stale,eco,$(BUILD_DIR)/7_eco.odb)
+$(call drop_stale,eco,$(BUILD_DIR)/5_eco.odb)
 
 CTS_STAMP := $(BUILD_DIR)/stamps/cts.$(CTS_KEY)
 ROUTE_STAMP := $(BUILD_DIR)/stamps/route.$(ROUTE_KEY)
@@ -51,7 +51,7 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 	touch $@
 
 # FINAL REPORTS AND VIEWS
-$(FINISH_STAMP): | $(ROUTE_STAMP)
+$(FINISH_STAMP): | $(ECO_STAMP)
 	rm -f $(BUILD_DIR)/stamps/finish.*
 	$(call pnr_run,flow/finish.tcl,$(BUILD_DIR)/6_final.log) > /dev/null \
 	  || (tail -20 $(BUILD_DIR)/6_final.log; exit 1)
@@ -86,10 +86,10 @@ $(PICTURE_STAMP): | $(FINISH_STAMP)
 	touch $@
 
 # ECO ON THE ROUTED DATABASE
-$(ECO_STAMP): | $(FINISH_STAMP)
+$(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(BUILD_DIR)/stamps/eco.*
-	ECO_PARASITICS=$(ECO_PARASITICS) $(call pnr_run,flow/eco.tcl,$(BUILD_DIR)/7_eco.log) > /dev/null \
-	  || (tail -20 $(BUILD_DIR)/7_eco.log; exit 1)
+	$(call pnr_run,flow/eco.tcl,$(BUILD_DIR)/5_eco.log) > /dev/null \
+	  || (tail -20 $(BUILD_DIR)/5_eco.log; exit 1)
 	touch $@
 
 # CLOCK TREE CHECK

@@ -1,36 +1,19 @@
 source flow/settings.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-set design_input $results/6_final.odb
+set design_input $results/5_route.odb
 set ::clock_tree_built 1
 source flow/setup_corners.tcl
 set block [ord::get_db_block]
 
 # PARASITICS
-# The sign-off run's own extraction is read where it exists, so the repair sees the slack that
-# sign-off saw. A file older than the routed database belongs to an earlier layout and would
-# misplace every repair, so it is skipped, and the routed database is extracted here instead.
-set signoff_parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
-set spef_files {}
+# The routed database is extracted here, so the repair sees the wires it will change.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/5_eco_before.spef
 foreach corner $corners {
-  set found [glob -nocomplain $signoff_parasitics/[dict get {slow SS fast FF} $corner]*.spef]
-  if {[llength $found] == 1 && [file mtime [lindex $found 0]] >= [file mtime $design_input]} {
-    dict set spef_files $corner [lindex $found 0]
-  }
+  read_spef -corner $corner $results/5_eco_before.spef
 }
-if {[dict size $spef_files] == [llength $corners]} {
-  dict for {corner path} $spef_files {
-    read_spef -corner $corner $path
-  }
-  set read_from [dict values $spef_files]
-} else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results/7_eco_before.spef
-  foreach corner $corners {
-    read_spef -corner $corner $results/7_eco_before.spef
-  }
-  set read_from [list "extraction of $design_input"]
-}
+set read_from [list "extraction of $design_input"]
 puts "eco: parasitics from [join $read_from {, }]"
 foreach corner $corners {
   puts "eco: before $corner setup wns [worst_slack -max -corner $corner] hold wns [worst_slack -min -corner $corner]"
@@ -75,19 +58,19 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
 # DETAILED ROUTE
 # Routing is the one step that takes eight threads.
 set_thread_count 8
-detailed_route -output_drc $reports/7_eco_drc.rpt -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
+detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
 set_thread_count $thread_count
 foreach obstruction $bank_edge_blocks {
   odb::dbObstruction_destroy $obstruction
 }
-set antenna_violations [check_antennas -report_file $reports/7_eco_antenna.rpt]
+set antenna_violations [check_antennas -report_file $reports/5_eco_antenna.rpt]
 if {$antenna_violations > 0} {
-  error "eco: $antenna_violations antenna violations, see $reports/7_eco_antenna.rpt"
+  error "eco: $antenna_violations antenna violations, see $reports/5_eco_antenna.rpt"
 }
 
 # FILL
@@ -102,14 +85,14 @@ global_connect
 check_placement
 
 # ECO DATABASE
-write_db $results/7_eco.odb
-write_def $results/7_eco.def
-drt::check_drc -output_file $reports/7_eco_check_drc.rpt
+write_db $results/5_eco.odb
+write_def $results/5_eco.def
+drt::check_drc -output_file $reports/5_eco_check_drc.rpt
 
 # SLACK AFTER THE ECO
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/7_eco.spef
+write_spef $results/5_eco.spef
 foreach corner $corners {
-  read_spef -corner $corner $results/7_eco.spef
+  read_spef -corner $corner $results/5_eco.spef
   puts "eco: after $corner setup wns [worst_slack -max -corner $corner] hold wns [worst_slack -min -corner $corner]"
 }

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-set design_input $results/5_route.odb
+set design_input $results/5_eco.odb
 set ::clock_tree_built 1
 source flow/setup_corners.tcl
 

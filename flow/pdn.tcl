@@ -18,8 +18,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 both run east to west, so the mesh lands on the M5 straps with stacks
 # through M6 and M7. Their cuts and those from M8 to M9 are spread out, because the
-# default via arrays break the V6 and V8 spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# default via arrays break the V6 and V8 spacing rules. The stack keeps six rows,
+# because a full-height one leaves a 1.5 um tall M6 pad against the 0.64 um
+# width limit of M6.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # BANK GRID

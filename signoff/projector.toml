@@ -24,17 +24,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into 16 chains after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "ray_tdata[95]"]
+reason = "registers are word aligned, so the byte offset is ignored, and descriptor bit 95 is reserved, as the interface specification states"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through sync_2ff in its own clock domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer stages are chain links, loaded from scan_in"
 
 [[crossing]]
 scheme = "synchroniser"
