@@ -108,5 +108,9 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_bench
 
 # CONTINUOUS INTEGRATION
+# CI stops at global placement, so its gating and threshold-voltage checks
+# read the placed netlist.
 .PHONY: ci
-ci: model-check bench ci-flow check-negative check-size check-gating check-vt
+ci: model-check bench ci-flow check-negative check-size
+	$(MAKE) check-gating check-vt FINAL_NETLIST=$(BUILD_DIR)/3_place.v FINAL_STAGE=place
+	$(CHECK_ENV) scripts/reset_check.sh rtl

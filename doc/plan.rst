@@ -259,14 +259,14 @@ Issue policy and contexts
 -------------------------
 
 Each lane issues round-robin over its active contexts and refills free
-contexts in slot order. ``CONTEXTS`` is 4 per lane and ``LANE_QUEUE_DEPTH``
-is 10. Both were set by a cycle-level model of the two lanes, with the
-common input, the lane queues, issue, refill, the compares and the shared
-stall, run on the sustained workload. The chosen count must meet both
-throughput targets, and the requirements accept two to eight contexts. Two,
-three and four contexts meet them in the model, so the count can still move
-within that range when the first synthesis gives the cell count of a
-context.
+contexts in slot order. ``CONTEXTS`` is 2 per lane and ``LANE_QUEUE_DEPTH``
+is 10. A cycle-level model of the two lanes, with the common input, the
+lane queues, issue, refill, the compares and the shared stall, run on the
+sustained workload, showed that two, three, four and eight contexts meet
+both throughput targets, and the requirements accept two to eight. Of
+these, two contexts give the routed cell count nearest the planned 50,000
+(51,841 against 53,918 for four and 58,203 for eight), as the run record
+Number of ray contexts shows.
 
 Sizing by the cycle model
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,7 +2,7 @@
 package projector_pkg;
 
   // SIZES
-  parameter int CONTEXTS = 4;        // ray contexts per lane
+  parameter int CONTEXTS = 2;        // ray contexts per lane
   parameter int CONTEXT_BITS = $clog2(CONTEXTS);
   parameter int LANE_QUEUE_DEPTH = 10; // descriptors waiting per lane
   parameter int SUM_FIFO_DEPTH = 8;
