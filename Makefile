@@ -114,3 +114,13 @@ bench:
 ci: model-check bench ci-flow check-negative check-size
 	$(MAKE) check-gating check-vt FINAL_NETLIST=$(BUILD_DIR)/3_place.v FINAL_STAGE=place
 	$(CHECK_ENV) scripts/reset_check.sh rtl
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks of
+# the targets that it does not measure. Every part runs, and any failure fails.
+.PHONY: signoff
+signoff: gds handoff layout-picture
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) -k own-checks check-clock-tree check-floorplan || status=1; \
+	exit $$status
