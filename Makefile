@@ -110,8 +110,10 @@ bench:
 # CONTINUOUS INTEGRATION
 # CI stops at global placement, so its gating and threshold-voltage checks
 # read the placed netlist.
-.PHONY: ci
-ci: model-check bench ci-flow check-negative check-size
+.PHONY: ci ci-netlist-checks
+ci: model-check bench ci-flow check-negative check-size ci-netlist-checks
+
+ci-netlist-checks: place
 	$(MAKE) check-gating check-vt FINAL_NETLIST=$(BUILD_DIR)/3_place.v FINAL_STAGE=place
 	$(CHECK_ENV) scripts/reset_check.sh rtl
 
