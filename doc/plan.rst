@@ -523,34 +523,107 @@ arrival. ``cfg_clk`` has a small separate tree at the southwest.
 Power grid
 ----------
 
-The grid has M1 and M2 rails under the cell rows, M5 and M6 straps over the
-cells and the macros, and an M8 and M9 mesh whose M9 straps are the block's
-power pins. Signals route on M1 to M7.
+The grid has M1 and M2 rails under the cell rows, straps that alternate in
+direction from M5 to M9, and a finer grid over each bank. The M9 straps are
+the block's power pins. Signals route on M1 to M7; M8 and M9 carry power only.
 
-The macros dominate the current. A macro's Liberty view charges 1.345 pJ on
-each edge of each of its two clocks, which is about 5.8 mW when both clocks
-run every cycle, as in backprojection. The sign-off adds 3 mW a macro, so the
-eight draw up to about 70 mW. We allow 40 mW for the logic and the clock tree
-until the workload's power run gives the figure, so the block draws about
-110 mW, or 175 mA at 0.63 V.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 16 40
 
-The budget is 2% per rail, 12.6 mV on VDD and 12.6 mV on VSS. We give half
-to the M8 and M9 mesh and half to the straps, rails and via stacks below it.
-The block's drop is measured from its M9 pins, which are fed along their
-length, so the mesh drop is that of an M8 strap between two M9 straps,
-loaded by the current of the band it serves. With strap
-width ``s``, a square pitch ``P``, sheet resistance ``R`` and current density
-``J``, the drop at the midpoint is
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Direction
+     - Joined to
+   * - M1, M2
+     - 0.018
+     - rows
+     - horizontal
+     - each other, and to M5 by a V2-V3-V4 stack at each M5 crossing
+   * - M5
+     - 0.120
+     - 5.4
+     - vertical
+     - M6 at every crossing
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal
+     - M7 at every crossing
+   * - M7
+     - 0.544
+     - 10.8
+     - vertical
+     - M8 at every crossing
+   * - M8
+     - 1.6
+     - 12
+     - horizontal
+     - M9 at every crossing
+   * - M9 (pins)
+     - 1.6
+     - 12
+     - vertical
+     -
+   * - bank M5
+     - 0.120
+     - 2.0
+     - vertical
+     - the bank's M4 rails, and the core M6
+   * - bank M7
+     - 0.544
+     - 4.0
+     - vertical
+     - the core M6 and M8
 
-``dV = J * R * P^3 / (8 * s)``
+Pitches are those of one net; VDD and VSS straps alternate at half the
+pitch.
 
-The densest current is at a bank row. Four macros at 8.8 mW each draw
-56 mA, about 24 uA/um2 over the 69 by 34 um of the row, and about 30 uA/um2
-with the channel logic. The kit gives no sheet resistance for M8 and M9, and
-we take 0.40 ohm per square, as for M7. With 1 um straps, 6.3 mV allows a
-pitch of up to about 16 um. We take 12.96 um, which gives about 3.3 mV and
-leaves margin for the via stacks and the uneven current near the macros.
-This pitch is an estimate until the sign-off IR run confirms it.
+The limit is the specification's 2% per rail at the typical corner, 14 mV
+of 0.7 V on VDD and on VSS, with each net fed over its M9 pins. The
+workload's power run gives 78 mW, 111 mA. Each bank draws about 3.4 mW,
+4.9 mA, through its M4 rails: about 17 uA/um2 over its 8.36 by 33.6 um,
+against about 4.5 uA/um2 for the logic. We take the sign-off sheet
+resistances, 0.46 ohm per square on M5, 0.38 on M6 and 0.40 on M7 to M9, and
+11.8, 8.2, 8.2 and 6.3 ohm a cut for V5 to V8.
+
+A strap of resistance ``r`` per um that serves a band of width ``p`` at
+current density ``J``, fed at both ends of a span ``L``, drops
+
+``dV = J * p * r * L^2 / 8``
+
+at the middle of the span. For the logic this gives about 0.2 mV on M8
+(span 12 um between M9 straps), 0.7 mV on M7 (span 12 um between M8
+straps), 0.5 mV on M6 (span 10.8 um between M7 straps) and 0.3 mV on M5
+(span 5.4 um). The via arrays add about 0.8 mV at each M5-M6 crossing (two
+cuts) and under 0.1 mV at M6-M7 (28 cuts) and M7-M8 (147 cuts); the stack
+from the rails to M5 adds about 0.3 mV. The sum is about 3 mV, which leaves
+room for the clock tree's local peaks.
+
+A bank's current takes its own path. Four M5 straps of each net cross its 44
+rails of that net, so the V4 cuts drop about 0.2 mV, the M5 straps 0.5 mV
+between the M6 straps, the two-cut M5-M6 vias about 1.2 mV, M6 about 1 mV to
+the nearest of the bank's two M7 straps of the net, and M7 about 1 mV
+between the M8 straps: about 4 to 5 mV in all.
+
+Three details of the layout matter:
+
+* Every crossing of two adjacent layers has its own via array. No via
+  stacks through a layer that runs the same way as its landing strap, as the
+  M5-to-M8 stacks through M6 once did, where an M6 strap of the other net
+  blocked most of them.
+* The bank grid keeps the core straps 2 um from a bank's pin edges only. At
+  the north and south edges the core straps run on to the bank, or the rows
+  just outside its halo lose their M5 straps.
+* The M6 and M8 offsets keep those straps clear of the banks' north and
+  south edges. A strap across an edge takes partial via arrays from both the
+  bank's M7 straps and the core's, and those broke the V6 spacing. A change
+  of die size or bank placement needs the offsets checked again.
+
+The M6-M7 and M7-M8 arrays use a cut pitch of 0.078 um, and M8-M9 one of
+0.114 um, which keep the cuts at the spacing rules. The M7 straps take about
+14% of the router's M7 resource; signals used about 28% of what is left.
 
 Timing budgets
 --------------

@@ -5,29 +5,41 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
+# Straps alternate in direction from M5 to M9, and every crossing of two adjacent
+# layers gets a via array, so no via has to stack through a layer that runs the
+# same way as its landing strap. The M6 and M8 offsets keep those straps off the
+# banks' north and south edges: a strap across an edge takes partial via arrays
+# from both the bank's M7 straps and the core's, and their cuts break the V6 spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 3.0
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset $strap_m6_offset
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 and M8 both run east to west, so the mesh lands on the M5 straps with stacks
-# through M6 and M7. Their cuts and those from M8 to M9 are spread out, because the
-# default via arrays break the V6 and V8 spacing rules. The stack keeps six rows,
-# because a full-height one leaves a 1.5 um tall M6 pad against the 0.64 um
-# width limit of M6.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
+# The default arrays put V6, V7 and V8 cuts closer than the spacing rules allow.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # BANK GRID
-# The banks' M4 supply rails meet the M5 straps that run over them.
+# A bank draws about three times the current density of the logic around it, all
+# through its M4 rails, so it gets its own fine M5 straps and wide M7 straps that
+# join the core M6 straps and the M8 mesh. The core straps stop at the halo only on
+# the pin edges; at the top and bottom edges they run on to the bank, or the rows
+# just outside its halo lose their M5 straps.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $bank_grid_halo_x 0 $bank_grid_halo_x 0]
+add_pdn_stripe -grid banks -layer M5 -width $bank_m5_width -pitch $bank_m5_pitch -offset 0.5
+add_pdn_stripe -grid banks -layer M7 -width $bank_m7_width -pitch $bank_m7_pitch -offset 1.0
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid banks -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen

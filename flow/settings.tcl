@@ -29,8 +29,17 @@ set strap_m5_width 0.120
 set strap_m5_pitch 5.400
 set strap_m6_width 0.288
 set strap_m6_pitch 5.400
+set strap_m6_offset 1.500         ;# clear of the banks' north and south edges
+set strap_m7_width 0.544
+set strap_m7_pitch 10.800
 set mesh_width 1.600
 set mesh_pitch 12.000
+set mesh_m8_offset 3.000          ;# clear of the banks' north and south edges
+set bank_m5_width 0.120
+set bank_m5_pitch 2.000           ;# four straps of each net over a bank
+set bank_m7_width 0.544
+set bank_m7_pitch 4.000           ;# two straps of each net over a bank
+set bank_grid_halo_x 2.0          ;# core straps stop this far from a bank's pin edges
 
 # ROUTING
 set signal_layer_bottom M2

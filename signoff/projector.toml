@@ -47,7 +47,3 @@ reason = "address, write data and read data are held while the request or acknow
 
 [power]
 mode = "func"
-# Feed points on the M9 straps, which the grid lays 12 um apart from the core's
-# lower left corner, in a 36 by 60 um array as the top's bumps will be.
-sources.VDD = [["M9", 23.052, 30.0], ["M9", 59.052, 30.0], ["M9", 95.052, 30.0], ["M9", 131.052, 30.0], ["M9", 23.052, 90.0], ["M9", 59.052, 90.0], ["M9", 95.052, 90.0], ["M9", 131.052, 90.0]]
-sources.VSS = [["M9", 17.052, 30.0], ["M9", 53.052, 30.0], ["M9", 89.052, 30.0], ["M9", 125.052, 30.0], ["M9", 17.052, 90.0], ["M9", 53.052, 90.0], ["M9", 89.052, 90.0], ["M9", 125.052, 90.0]]
