@@ -123,11 +123,15 @@ clocks run every cycle, as in backprojection, and the sign-off adds 3 mW a
 macro, so the macros account for up to about 70 mW. The sign-off power run of
 the sustained workload gives the block's total.
 
-The block is held to a static IR drop of 2% per rail (12.6 mV on ``VDD`` and
-on ``VSS``), measured from its M9 pins. In the chip the drops of the levels
-add, so the drop limit is shared out between them. The top level's grid
-must keep its drop to the block's pins within what remains of the chip's
-limit.
+The block is held to a static IR drop of 2% per rail, measured from its M9
+pins with every pin held at the supply. In the chip the drops of the levels
+add, so the limit is shared out between them. The sign-off run of the
+sustained workload (78 mW at the typical corner, 0.7 V) measures 0.73% on
+``VDD`` and 0.99% on ``VSS`` inside the block (see the run record Power
+grid), so the top level's grid must keep its own drop to the block's pins
+within 1% per rail. The macro power in these figures comes from the macros'
+typical Liberty view plus the 3 mW a macro that the specification adds, so
+they are estimates.
 
 Scan
 ----

@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the layout flow or of the sign-off that decided
+something. Timing is from the flow's own extraction at the stage reached,
+slow corner for setup and fast corner for hold, unless the row says
+sign-off. Area is the die, with the utilization of the core after the stage.
+The records beside this file give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 8 10 12 10 14
+
+   * - Run (record)
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (gcells)
+     - DRC
+     - Area
+   * - first placement, before the setup repair (Placement)
+     - placement
+     - -50.8
+     - -151.6
+     - not timed
+     - 0 (trial)
+     - not run
+     - 18,289 um2, 60%
+   * - first placement, with the setup repair (Placement)
+     - placement
+     - +11.0
+     - 0
+     - not timed
+     - 0 (trial)
+     - not run
+     - 18,289 um2, 60%
+   * - first routed layout (First routed layout)
+     - detailed route
+     - +51.1
+     - 0
+     - +2.1
+     - 58 after repair, 0 after detailed route
+     - 0 router
+     - 18,289 um2, 64.3%
+   * - port buffers added (First routed layout)
+     - detailed route
+     - +37.0
+     - 0
+     - +4.1
+     - cleared by detailed route
+     - 0 router, 27 deck (M6.W.2)
+     - 18,289 um2, 64.8%
+   * - six-row mesh via stacks, ECO stage (Power grid)
+     - ECO, GDS
+     - +36.0
+     - 0
+     - +7.9
+     - cleared by detailed route
+     - 0 router, 0 deck
+     - 18,289 um2, 64.7%
+   * - two contexts (Number of ray contexts)
+     - ECO
+     - +66.8
+     - 0
+     - +7.5
+     - cleared by detailed route
+     - 0 router
+     - 17,563 um2, 64.8%
+   * - grid with M7 straps and a bank grid (Power grid)
+     - ECO, GDS, sign-off IR
+     - +50.7
+     - 0
+     - +6.6
+     - 8 tracks, cleared by detailed route
+     - 0 router, 0 deck
+     - 17,563 um2
