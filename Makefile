@@ -120,9 +120,11 @@ ci-netlist-checks: place
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks of
 # the targets that it does not measure. Every part runs, and any failure fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds handoff layout-picture
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks check-clock-tree check-floorplan || status=1; \
 	exit $$status
