@@ -103,9 +103,9 @@ sim:
 	mkdir -p $(BUILD_DIR)/sim
 	$(call sim_run,projector_tb,tb/files.f) +test=$(TEST) | tee $(BUILD_DIR)/sim/$(TEST).log | tail -5
 
-# The testbench, its design rules and mutants, as the sign-off command runs them
+# The testbench, its design rules, coverage and mutants, as the sign-off command runs them
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_bench
 
 # CONTINUOUS INTEGRATION
 # CI stops at global placement, so its gating and threshold-voltage checks

@@ -191,8 +191,10 @@ P6 come from the review of the plan.
        under 1.8 back to back.
      - medium
      - The lane queues hold 10 entries, the depth that the two-lane cycle
-       model found for the slanted view.
-     - ``workload``, slanted-view figure in the run record Cycle model
+       model found for the slanted view (1.962 steps per cycle there). The
+       RTL reaches 1.855 on the repeated slanted view, so the case stays
+       open in the pending list while its cause is found.
+     - ``slanted`` run of the testbench, and the run record Cycle model
    * - P6
      - A one-lane model overstates backprojection throughput because the
        stall is shared. A 25% stall rate per lane gives 1.6 steps per cycle

@@ -94,7 +94,7 @@ Queue depth sets the parallel-view figure. Single runs with ``--depth 9`` give 1
 Decision
 --------
 
-We chose ``CONTEXTS`` = 4, slot-order refill and a lane queue of 10 entries. This is the cheapest configuration that meets 1.9 forward on both the sustained workload and the repeated parallel view, and 1.5 in backprojection on both, with margin:
+We chose slot-order refill and a lane queue of 10 entries, and first kept ``CONTEXTS`` at the planned 4. The count was then set to 2 by the routed cell count (see the run record Number of ray contexts). This is the cheapest configuration that meets 1.9 forward on both the sustained workload and the repeated parallel view, and 1.5 in backprojection on both, with margin:
 
 - Depth 10 is the smallest that keeps the repeated parallel view above 1.9 for two, three and four contexts. Depth 8 gives 1.897 at four contexts and depth 9 gives 1.894 at two. Depth 10 costs eight entries of 126 bits per lane more than the two planned, about 2 x 8 x 126 = 2,016 flip-flops for the engine.
 - Slot order gives the better sustained figures at two to four contexts. Strict rotation costs two contexts 0.044 forward, because a short segment leaves the next descriptor waiting for one particular slot. Rotation is better only on the parallel view in backprojection at four contexts (1.916 against 1.742), where both are well above 1.5.
