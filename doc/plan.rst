@@ -462,6 +462,25 @@ The floorplan script takes the cell area from the synthesized netlist and
 keeps the ratio and the utilization, so these figures are the starting
 point.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at two contexts per lane and ten-entry lane queues. The
+frozen netlist has 38,509 cells (11,163 flops), which gives this outline at
+52% starting utilization and 1.25 to 1:
+
+========================== ==========================
+Quantity                   Frozen netlist
+========================== ==========================
+die                        148.176 by 118.530 um, 17,563 um2
+core                       144.072 by 114.210 um, 16,454 um2
+starting utilization       52.66%
+utilization after routing  64.6%
+========================== ==========================
+
+A later change to the RTL needs a reason from a report, a review or a
+failing test.
+
 Macros
 ~~~~~~
 

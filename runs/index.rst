@@ -75,3 +75,11 @@ The records beside this file give the cause and the fix.
      - 8 tracks, cleared by detailed route
      - 0 router, 0 deck
      - 17,563 um2
+   * - clean checkout, make signoff (Whole sign-off runs)
+     - sign-off, SIGNOFF PASS
+     - +56.6 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - cleared by detailed route
+     - 0 router, 0 deck
+     - 17,563 um2, 64.4%
