@@ -58,7 +58,19 @@ layout.
 
 Two mutants survived, within the bar: a compute reset that leaves the
 input's skid register set, and a configuration reset whose replayed
-acknowledge comes one cycle early. Neither has a test that catches it yet.
+acknowledge comes one cycle early. The testbench then got a directed case
+for each (a reset with the skid register and the head both holding a
+descriptor, behind sum back-pressure and behind the mode barrier, and 240
+configuration resets of two cycles swept over a held read whose data
+differs from the read before). Both still survive, and we read both as
+equivalent within the interface: the first shows only with a compute reset
+of a single clk cycle, which the interface forbids (at least eight cfg_clk
+cycles), and the second only moves the acknowledge one cycle earlier, when
+the read data register already holds the access's data. With a one-cycle
+reset pulse, outside the interface, the design as written also let one sum
+out after the reset; that case is not tested. The same round of tests
+raised coverage to 99.0% of lines and 99.2% of branches (``--only
+design,bench,coverage,mutants``).
 
 Not judged here: antenna rules (the kit has none), and the bank macros,
 which have a typical-only timing view and no layout, so every path and power

@@ -9,6 +9,7 @@ module projector_tb;
   localparam int VOXELS = 2048;
   localparam int WORKLOAD_SEGMENTS = 1405;  // descriptors of the sustained workload in one mode
   localparam int TRANSPOSE_SEGMENTS = 32;
+  localparam int UNLOAD_ABORT_DELAYS = 48;
   localparam real CFG_PERIOD_NS = 4.0;
   localparam longint VOXEL_MAX = 64'sd2147483647;
   localparam longint VOXEL_MIN = -64'sd2147483648;
@@ -122,6 +123,7 @@ module projector_tb;
 
   // CLOCK GENERATION
   real clk_period_ns = 0.943;
+  real clk_rise_ns = 0.0;
 
   initial begin : compute_clock
     real high_ns;
@@ -131,6 +133,7 @@ module projector_tb;
     low_ns = clk_period_ns - high_ns;
     forever begin
       #(low_ns) clk = 1'b1;
+      clk_rise_ns = $realtime;
       #(high_ns) clk = 1'b0;
     end
   end
@@ -881,6 +884,29 @@ module projector_tb;
     while (beats_loaded < count) begin
       @(negedge clk);
       if (++waited > limit) give_up("load beats");
+    end
+  endtask
+
+  // Waits until ray_tready has stayed low for a while with a descriptor offered.
+  task automatic wait_input_stopped(int limit = 5000);
+    int low_cycles;
+    int waited;
+    low_cycles = 0;
+    waited = 0;
+    while (low_cycles < 40) begin
+      @(negedge clk);
+      low_cycles = (ray_tvalid && ray_tready === 1'b0) ? low_cycles + 1 : 0;
+      if (++waited > limit) give_up("ray_tready to stay low with a descriptor offered");
+    end
+  endtask
+
+  // Waits for a falling cfg_clk edge that comes in the given part of the clk cycle, counted from its rising edge.
+  task automatic wait_clock_phase(int part, int parts);
+    real since_rise;
+    forever begin
+      @(negedge cfg_clk);
+      since_rise = $realtime - clk_rise_ns;
+      if (since_rise >= part * clk_period_ns / parts && since_rise < (part + 1) * clk_period_ns / parts) break;
     end
   endtask
 
@@ -1912,6 +1938,67 @@ module projector_tb;
     expect_errors("after ABORT of a waiting LOAD");
     clear_errors();
     unload_brick();
+
+    // ABORT around the cycle in which a load's beat with tlast arrives. The beat comes at a swept delay after
+    // the ABORT request rises, at three phases of clk, and a second beat is offered behind it. Whichever comes
+    // first, the load ends at the beat with tlast and the second beat is never taken. FRAMING depends on
+    // which came first.
+    for (int attempt = 0; attempt < 60; attempt++) begin
+      int delay;
+      delay = attempt % 20;
+      dma_packet[0] = junk128();
+      dma_packet[1] = junk128();
+      beat_known[0] = 1'b0;
+      start_packet(2, 0);
+      dma_hold = 1'b1;
+      load_state = PORT_UNSURE;
+      command(COMMAND_LOAD);
+      wait_clock_phase(attempt / 20, 3);
+      fork
+        command(COMMAND_ABORT);
+        begin
+          wait (cfg_req === 1'b1);
+          repeat (delay) @(negedge clk);
+          dma_hold = 1'b0;
+        end
+      join
+      wait_load_done();
+      wait_cycles(20);
+      wait_idle("after ABORT around a beat with tlast");
+      dma_flush = 1'b1;
+      reg_write(ADDR_ERRORS, ERROR_FRAMING);
+      expect_errors("after ABORT around a beat with tlast");
+    end
+    scratch_random(1 << 24);
+    load_scratch();
+
+    // ABORT while an UNLOAD waits and around the cycle in which it starts. The UNLOAD waits for forward
+    // segments held by sum back-pressure, which ends a swept number of cycles before the ABORT. The command
+    // is dropped with no beat sent, or the packet is closed by the zero beat with tlast, alone or after
+    // the beats already offered.
+    for (int delay = 0; delay < UNLOAD_ABORT_DELAYS; delay++) begin
+      sum_block = 1'b1;
+      for (int i = 0; i < 12; i++) begin
+        send(encode(2 * ONE + 5000 * i, 2 * ONE, ONE / 8, ONE / 8, 0, 16, i % 2, FORWARD, 120 + i));
+      end
+      wait_rays_sent();
+      start_unload();
+      expect_status(STATUS_UNLOAD | STATUS_WAITING, "with an UNLOAD waiting");
+      unload_state = PORT_UNLOAD_ABORT;
+      sum_block = 1'b0;
+      repeat (delay) @(negedge clk);
+      command(COMMAND_ABORT);
+      unload_abort_settled = 1'b1;
+      rays_blocked = 1'b0;
+      wait_sums();
+      wait_cycles(30);
+
+      // no beat at all: the command was dropped while it waited
+      if (unload_state == PORT_UNLOAD_ABORT && unload_index == 0) unload_state = PORT_IDLE;
+      wait_idle("after ABORT near the start of an unload");
+    end
+    expect_errors("after ABORT near the start of an unload");
+    unload_brick();
   endtask
 
   // RUN: REGISTERS
@@ -2038,6 +2125,8 @@ module projector_tb;
   // RUN: RESETS
   task automatic run_resets();
     logic [31:0] data;
+    int saved_voxel [VOXELS];
+    int sums_before;
     logic [31:0] reference_stalls;
     longint reference_request;
     longint reference_ack;
@@ -2087,6 +2176,46 @@ module projector_tb;
       sum_block = 1'b0;
       settle("after a compute reset with the input full");
       check_counters("after a compute reset with the input full");
+    end
+
+    // Compute reset with descriptors held at the head of the input and in its skid register: in round 0 the
+    // head waits for lane 0's full queue, in round 1 a backprojection descriptor waits at the mode barrier
+    // behind forward work. Sum back-pressure holds the engine, and ray_tready stays low with a descriptor
+    // offered. The held descriptors are lost in the reset: no sum, no step, no segment and no bank write
+    // comes from them afterwards.
+    for (int round = 0; round < 2; round++) begin
+      wait_idle("before descriptors are held in the input");
+      saved_voxel = model_voxel;
+      sum_block = 1'b1;
+      if (round == 0) begin
+        for (int i = 0; i < 30; i++) begin
+          send(encode(2 * ONE + 3000 * i, 3 * ONE, ONE / 6, -ONE / 9, 0, 16, 0, FORWARD, 140 + i));
+        end
+      end else begin
+        for (int i = 0; i < 16; i++) begin
+          send(encode(2 * ONE + 3000 * i, 3 * ONE, ONE / 6, -ONE / 9, 0, 16, i % 2, FORWARD, 170 + i));
+        end
+        for (int i = 0; i < 3; i++) send(encode(3 * ONE + 700 * i, 4 * ONE, ONE / 5, ONE / 7, 0, 16, i % 2, BACK, 9000 + i));
+      end
+      wait_input_stopped();
+      if (round == 1) begin
+        reg_read(ADDR_STATUS, data);
+        if (data[5] !== 1'b0) fail("STATUS.MODE is set while backprojection waits behind forward work");
+      end
+      ray_flush = 1'b1;
+      wait_cycles(2);
+      pulse_engine_reset(10);
+      sums_before = sums_taken;
+
+      // the held backprojection descriptors never reached a lane, as MODE showed
+      model_voxel = saved_voxel;
+      wait_cycles(20);
+      sum_block = 1'b0;
+      wait_cycles(300);
+      if (sums_taken != sums_before) fail("a sum came out after a compute reset that discarded every descriptor");
+      check_counters("after a compute reset with descriptors held in the input");
+      wait_idle("after a compute reset with descriptors held in the input");
+      unload_brick();
     end
 
     // compute reset during a load and during an unload; the DMA is reset with the engine
@@ -2180,6 +2309,32 @@ module projector_tb;
         end
       join
     end
+
+    // A read held across a configuration reset of the shortest length returns the data of its own access, never
+    // that of the access before it. The reset starts at a swept delay after the request rises, in steps of an
+    // eighth of a cfg_clk cycle over the whole handshake, at three phases of clk.
+    set_halt(1);
+    for (int part = 0; part < 3; part++) begin
+      for (int step = 0; step < 80; step++) begin
+        reg_expect(ADDR_ID, ID_EXPECTED, "ID read before a read caught by a configuration reset");
+        wait_clock_phase(part, 3);
+        fork
+          reg_read(ADDR_CONTROL, data);
+          begin
+            wait (cfg_req === 1'b1);
+            #(0.1 + step * CFG_PERIOD_NS / 8.0);
+            cfg_rst_n = 1'b0;
+            #(2.0 * CFG_PERIOD_NS);
+            cfg_rst_n = 1'b1;
+          end
+        join
+        if (data !== 32'h1) begin
+          fail($sformatf("CONTROL read with a configuration reset %0.2f ns after its request gave %h",
+                         0.1 + step * CFG_PERIOD_NS / 8.0, data));
+        end
+      end
+    end
+    set_halt(0);
 
     // A read held across a long configuration reset returns the value of its one access. STALLS rises by
     // one a cycle while sum back-pressure holds the engine, so a read performed again after the reset
