@@ -31,7 +31,7 @@ P6 come from the review of the plan.
      - high
      - A stall freezes I through U in both lanes and only W completes, so
        distances never change.
-     - ``hazards``
+     - ``hazards``, ``random``
    * - O2
      - Segment A's last step issues at cycle t and reaches U at t + 7, but
        its context issues the next segment's first step at t + 4. A's last
@@ -41,7 +41,7 @@ P6 come from the review of the plan.
      - Each step carries its context, tag or value, mode and first and last
        flags. U clears and reads out the accumulator, and a context is
        refilled in the cycle after its last issue.
-     - ``random``, ``workload``
+     - ``extremes`` (short segments with distinct tags), ``workload``
    * - O3
      - With contexts refilled as they free, rays 4 to 7 land in contexts 2,
        0, 1 and 3, and rays 4 and 5 meet at distance six on every even
@@ -49,7 +49,7 @@ P6 come from the review of the plan.
      - high
      - The meeting rule is stated in the plan, the workload varies the entry
        planes, and the cycle model sets the refill policy and ``CONTEXTS``.
-     - run record Cycle model, ``hazards``
+     - run record Cycle model, ``hazards``, ``workload``
    * - O4
      - A backprojection segment and a forward segment with the same geometry
        run one cycle apart. The forward voxel enters the multiplier before
@@ -57,7 +57,7 @@ P6 come from the review of the plan.
      - medium
      - Modes do not mix in the pipeline (as L2), so forward reads need no
        forwarding.
-     - ``hazards``
+     - ``ordering``
    * - O5
      - Backprojection returns nothing on ``sum_*``, so a figure measured to
        the last result has no end point.
@@ -81,7 +81,7 @@ P6 come from the review of the plan.
        reads planes 8 to 15 before they are written.
      - high
      - A descriptor whose mode differs waits until both lanes are empty.
-     - ``hazards``
+     - ``ordering``, ``random``
    * - L3
      - ``cfg_rst_n`` is asserted while a LOAD request crosses. The load
        starts, the acknowledge is lost, and the held request is taken again
@@ -107,7 +107,7 @@ P6 come from the review of the plan.
      - low
      - LOAD and UNLOAD wait for an empty engine, and no context is filled
        once either is taken.
-     - ``brick``
+     - ``ordering``, ``brick``
    * - B1
      - With contexts refilled out of raster order, rays that share a column
        meet at distance six every round. A one-lane model gave 400 stall
@@ -125,7 +125,7 @@ P6 come from the review of the plan.
      - medium
      - Each bank's clocks are gated by its enables, and the grid is sized for
        the macros' real current.
-     - sign-off power and IR run
+     - the sign-off power and IR runs in the run records Power grid and Whole sign-off runs
    * - B3
      - Stages D to W ran on the free clock, leaving about 2,900 of 7,800
        flops ungated, 64% against the 85% target.
@@ -140,8 +140,7 @@ P6 come from the review of the plan.
      - low
      - The budget is restated, the compares and the OR sit beside the A0
        and W registers, and each clock gate sits at its register group.
-     - placed and routed timing of the stall path at the slow corner, in a
-       run record
+     - the run record Stall path, and the sign-off ``slack`` check
    * - P1
      - All contexts are busy and two more segments wait in each lane queue
        when UNLOAD is taken. The queued segments, and any in the input
@@ -151,7 +150,7 @@ P6 come from the review of the plan.
      - LOAD and UNLOAD stop acceptance, and every descriptor already
        accepted, in the input register and the lane queues, completes on the
        old brick before the command starts.
-     - ``brick``
+     - ``ordering``
    * - P2
      - The master raises ``cfg_req`` while ``rst_n`` alone is asserted.
        After the reset the port waits to see ``cfg_req`` low and the master
@@ -173,7 +172,7 @@ P6 come from the review of the plan.
      - high
      - The mode barrier waits for every context, queue and pipeline stage of
        both lanes through the bank write, not only for busy contexts.
-     - ``hazards`` (directed case), ``random``
+     - ``ordering`` (a one-step backprojection, then a forward segment through the same voxel 0 to 6 cycles later)
    * - P4
      - LOAD is aborted after 100 of 512 beats while the DMA offers beat 101,
        and the next load takes the 412 old beats first. An aborted unload
