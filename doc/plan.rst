@@ -751,13 +751,18 @@ from this plan and the interface specification and runs the following.
    * - ``workload``
      - the sustained workload in both modes, all sums and the final brick,
        and the two throughput figures
+   * - ``slanted``
+     - a slanted view (``du`` 0, ``dv`` one voxel per plane) repeated back
+       to back, and its forward figure
    * - ``hazards``
      - backprojection segments that meet at every distance from one to six,
-       stalls while forwards are pending, back-to-back updates of one voxel,
-       modes alternating on overlapping footprints, and a one-step
-       backprojection followed two cycles later by a forward segment through
-       the same voxel
-   * - ``random``
+       stalls while forwards are pending, back-to-back updates of one voxel
+   * - ``ordering``
+     - modes alternating on overlapping footprints, a one-step
+       backprojection followed 0 to 6 cycles later by a forward segment
+       through the same voxel, and LOAD and UNLOAD taken with descriptors
+       queued
+   * - ``random`` (two seeds)
      - random descriptors in both modes with random stream handshakes,
        including zero counts and segments clipped at plane 15
    * - ``transpose``
