@@ -190,9 +190,11 @@ P6 come from the review of the plan.
        under 1.8 back to back.
      - medium
      - The lane queues hold 10 entries, the depth that the two-lane cycle
-       model found for the slanted view (1.962 steps per cycle there). The
-       RTL reaches 1.855 on the repeated slanted view, so the case stays
-       open in the pending list while its cause is found.
+       model found for the slanted view. The view then runs at 2.0 steps
+       per cycle once started. The testbench repeats it four times and
+       reads 1.855, against 1.857 from the model for the same four views,
+       because each run pays about 90 cycles to start and drain. Sixteen
+       views give 1.962 in both.
      - ``slanted`` run of the testbench, and the run record Cycle model
    * - P6
      - A one-lane model overstates backprojection throughput because the

@@ -186,3 +186,20 @@ Not checked
 - Forwarding is not modelled. The model assumes it covers every read-modify-write other than the distance-six case.
 - The first run's figures cannot be regenerated, because its workload definition has been replaced.
 - ``CONTEXTS`` stays open within 2 to 4 until the first synthesis reports the cell count of a context.
+
+The RTL against the model
+-------------------------
+
+The testbench's ``slanted`` run sends the slanted view four times back to
+back and reads 1.855 forward steps per cycle, where the parallel-view column
+above (16 views) reads 1.962. A probe copy of the RTL and the bench, with
+the number of views as an option, gave the same figures as the model at two
+contexts and ten entries for every length: 1.528 and 1.532 for one view,
+1.855 and 1.857 for four, 1.962 and 1.962 for sixteen. Over the four-view
+run the lane that issues and the lane that takes a descriptor agree with the
+model in every cycle. Once started, the view runs at 2.0 steps per cycle;
+the lower figures of short runs come from about 90 cycles of start and
+drain, most of them while lane 0 waits for its first descriptors of row 1.
+The one difference is that the RTL registers ``ray_tready``, so it accepts
+most descriptors a cycle after the model would, which moves no push, take
+or issue here. The probe copies were not kept.
