@@ -86,3 +86,9 @@ min = 1.9
 [[goal]]
 figure = "bench_backprojection_steps_per_cycle"
 min = 1.5
+
+# OUTLINE AT RTL FREEZE
+# The frozen netlist at 52% starting utilization, 1.25 to 1: 148.2 by 118.5 um.
+[[goal]]
+figure = "die_area_um2"
+max = 17600
