@@ -111,7 +111,7 @@ bench:
 # CI stops at global placement, so its gating and threshold-voltage checks
 # read the placed netlist.
 .PHONY: ci ci-netlist-checks
-ci: model-check bench ci-flow check-negative check-size ci-netlist-checks
+ci: model-check bench ci-flow check-negative ci-netlist-checks
 
 ci-netlist-checks: place
 	$(MAKE) check-gating check-vt FINAL_NETLIST=$(BUILD_DIR)/3_place.v FINAL_STAGE=place

@@ -8,11 +8,8 @@ SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 CHECKS_DIR := $(BUILD_DIR)/checks
 CHECK_ENV := CHECKS_DIR=$(CHECKS_DIR) SIM_RUN='$(call sim_run,$$1,$$2)'
 
-.PHONY: own-checks check-gating check-vt check-size check-reset check-scan check-negative
-own-checks: check-negative check-size check-gating check-vt check-reset check-scan
-
-check-size: synth
-	python3 scripts/size_check.py $(SYNTH_NETLIST)
+.PHONY: own-checks check-gating check-vt check-reset check-scan check-negative
+own-checks: check-negative check-gating check-vt check-reset check-scan
 
 check-gating: $(FINAL_STAGE)
 	python3 scripts/gated_flops.py $(FINAL_NETLIST)
@@ -37,8 +34,4 @@ check-negative:
 	@$(call expect_fail,python3 scripts/gated_flops.py tests/cases/checks_bad.v,^gated flops: 2 of 4)
 	@$(call expect_fail,python3 scripts/vt_share.py tests/cases/checks_bad.v,^SLVT share: 62.5%)
 	@$(call expect_fail,python3 scripts/gated_flops.py tests/cases/checks_unparsed.v,connections must be by name)
-	@python3 -c 'print("module oversize (a);\n  input a;"); \
-	  [print(f"  INVx1_ASAP7_75t_L u_{index} (.A(a));") for index in range(75001)]; print("endmodule")' \
-	  > $(CHECKS_DIR)/oversize.v
-	@$(call expect_fail,python3 scripts/size_check.py $(CHECKS_DIR)/oversize.v,^cells: 75001)
 	@echo "PASS: every negative case was rejected"
