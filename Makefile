@@ -62,9 +62,9 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 # CHECKS
 check-floorplan: $(PLACE_STAMP)
 	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/2_floorplan.def \
-	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl | grep -E '^(PASS|FAIL|[0-9]+ passed)'
+	  $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD_DIR)/check_floorplan.log) | grep -E '^(PASS|FAIL|[0-9]+ passed)'
 	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/3_place.def \
-	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl | grep -E '^(PASS|FAIL|[0-9]+ passed)'
+	  $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD_DIR)/check_placed.log) | grep -E '^(PASS|FAIL|[0-9]+ passed)'
 
 early: $(PLACE_STAMP)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def --out $(BUILD_DIR)/signoff_early

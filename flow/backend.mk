@@ -95,4 +95,11 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 # CLOCK TREE CHECK
 check-clock-tree: $(FINISH_STAMP)
 	CHECK_DEF=$(BUILD_DIR)/6_final.def CHECK_SPEF=$(BUILD_DIR)/6_final.spef \
-	  openroad -exit -no_init -no_splash scripts/clock_tree_check.tcl | grep -E '^(PASS|FAIL|clock_tree:)'
+	  $(call pnr_run,scripts/clock_tree_check.tcl,$(BUILD_DIR)/check_clock_tree.log) | grep -E '^(PASS|FAIL|clock_tree:)'
+
+# HOLD CELLS BY PATH CLASS
+hold-cells: $(FINISH_STAMP)
+	HOLD_REPORT=$(REPORTS_DIR)/6_final_hold_cells.rpt \
+	  $(call pnr_run,scripts/hold_cells.tcl,$(BUILD_DIR)/hold_cells.log) > /dev/null \
+	  || (tail -20 $(BUILD_DIR)/hold_cells.log; exit 1)
+	head -12 $(REPORTS_DIR)/6_final_hold_cells.rpt
