@@ -27,7 +27,7 @@ HANDOFF_STAMP := $(BUILD_DIR)/stamps/handoff.$(HANDOFF_KEY)
 PICTURE_STAMP := $(BUILD_DIR)/stamps/picture.$(PICTURE_KEY)
 ECO_STAMP := $(BUILD_DIR)/stamps/eco.$(ECO_KEY)
 
-.PHONY: cts route finish gds handoff layout-picture eco check-clock-tree
+.PHONY: cts route finish gds handoff layout-picture eco check-clock-tree hold-cells
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 finish: $(FINISH_STAMP)

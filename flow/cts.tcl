@@ -3,6 +3,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set design_input $results/3_place.odb
 source flow/setup_corners.tcl
+source flow/scan.tcl
 set block [ord::get_db_block]
 
 # TRUNK
@@ -66,6 +67,15 @@ set ::clock_tree_built 1
 read_sdc $mode_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+# SCAN CHAINS BY CLOCK LEAF
+# The chains were stitched by location before the tree existed. They are stitched again over bands
+# a third of the die tall, so that each chain keeps to one region and runs from its latest clock
+# leaf to its earliest.
+estimate_parasitics -placement
+set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
+set scan_region_height [expr {$die_height / 3.0}]
+restitch_scan_chains $scan_chains $config_chain $scan_band_height $scan_region_height $results/4_scan_chains.txt
 
 # REPAIR
 set setup_margin 10.0

@@ -191,3 +191,133 @@ proc stitch_scan_chains {chains config_chain band_height report_file} {
   puts "scan: chain $config_chain cfg_clk [llength $config] flops"
   close $report
 }
+
+# Flops behind clock pins that are driven by the same net share a leaf of the clock tree.
+proc clock_leaf {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+
+proc clock_arrival {inst} {
+  return [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] arrival_min_rise]
+}
+
+# Buffers left behind when scan inputs leave a net that repair had buffered.
+proc remove_dead_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} continue
+      set outputs [lsearch -all -inline -not [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : ""}}] ""]
+      if {[llength $outputs] != 1} continue
+      set net [[lindex $outputs 0] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+      set loads [llength [lsearch -all -inline -not [lmap term [$net getITerms] {$term isInputSignal}] 0]]
+      if {$loads > 0} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# RESTITCH BY CLOCK LEAF
+# After the tree is built the chains are stitched again. Each chain covers one region of the
+# block, and inside it the flops are taken leaf by leaf, from the leaf that the clock reaches last
+# to the one it reaches first. A link then never launches earlier than it captures, so the scan
+# paths need no hold cells beyond the margin. Flops on one leaf keep the fine snake order.
+proc restitch_scan_chains {chains config_chain band_height region_height report_file} {
+  set block [ord::get_db_block]
+  set domains {clk {} cfg_clk {}}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    dict lappend domains [clock_root [$inst findITerm CLK]] $inst
+  }
+
+  # LEAF ARRIVALS
+  set leaf_arrivals {}
+  foreach inst [concat {*}[dict values $domains]] {
+    dict lappend leaf_arrivals [clock_leaf $inst] [clock_arrival $inst]
+  }
+  set leaf_mean {}
+  dict for {leaf arrivals} $leaf_arrivals {
+    dict set leaf_mean $leaf [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+
+  # FINE ORDER
+  set fine_position {}
+  set position 0
+  foreach domain {clk cfg_clk} {
+    foreach unit [snake_units [dict get $domains $domain] $band_height] {
+      foreach inst $unit { dict set fine_position [$inst getName] [incr position] }
+    }
+  }
+
+  # OLD LINKS
+  foreach inst [concat {*}[dict values $domains]] {
+    [$inst findITerm SI] disconnect
+  }
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    foreach term [[$bterm getNet] getITerms] {
+      if {[$term isOutputSignal]} { [[$term getInst] findITerm A] disconnect }
+    }
+  }
+  puts "scan: [remove_dead_buffers] buffers removed from the old links"
+
+  # NEW LINKS
+  set report [open $report_file w]
+  set parts [split_units [snake_units [dict get $domains clk] $region_height] [expr {$chains - 1}]]
+  set config [lindex [split_units [snake_units [dict get $domains cfg_clk] $region_height] 1] 0]
+  set index 0
+  foreach part $parts {
+    if {$index == $config_chain} { incr index }
+    set ordered [order_by_leaf $part $leaf_mean $fine_position]
+    connect_restitched $index $ordered $report
+    puts "scan: chain $index clk [llength $ordered] flops on [llength [lsort -unique [lmap inst $ordered {clock_leaf $inst}]]] leaves"
+    incr index
+  }
+  set ordered [order_by_leaf $config $leaf_mean $fine_position]
+  connect_restitched $config_chain $ordered $report
+  puts "scan: chain $config_chain cfg_clk [llength $ordered] flops"
+  close $report
+}
+
+# A synchronizer's second stage keeps its place right after the first, so no chain ends on a first stage.
+proc order_by_leaf {flops leaf_mean fine_position} {
+  set keyed {}
+  set previous ""
+  foreach inst $flops {
+    set name [$inst getName]
+    if {$previous ne "" && [regexp {^(.*)\.q(\$.*)?$} $name -> prefix suffix] && [lindex $previous 0] eq "$prefix.stage1$suffix"} {
+      lappend keyed [list [lindex $previous 1] [expr {[lindex $previous 2] + 0.5}] $inst]
+    } else {
+      set entry [list [dict get $leaf_mean [clock_leaf $inst]] [dict get $fine_position $name] $inst]
+      lappend keyed $entry
+      set previous [list $name {*}[lrange $entry 0 1]]
+      continue
+    }
+    set previous ""
+  }
+  return [lmap entry [lsort -real -decreasing -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc connect_restitched {index flops report} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set position 0
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst]
+    puts $report "$index $position [$inst getName]"
+    incr position
+  }
+  foreach term [[[$block findBTerm "scan_out\[$index\]"] getNet] getITerms] {
+    if {[$term isOutputSignal]} { [[$term getInst] findITerm A] connect $net }
+  }
+}
