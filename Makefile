@@ -83,6 +83,7 @@ include flow/backend.mk
 
 FINAL_NETLIST := $(BUILD_DIR)/6_final.v
 FINAL_STAGE := finish
+SCAN_CHAINS := $(BUILD_DIR)/4_scan_chains.txt
 include scripts/checks.mk
 
 # MODELS
