@@ -4,8 +4,8 @@ set sdc_dir [file dirname [info script]]
 
 source [file join $sdc_dir clocks.sdc]
 
-# Shift mode holds scan_en high, so every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free in this mode. Its buffer tree to every scan flop and clock gate is then timed
+# from the port with the scan budget, for the shift and for the capture edge after the last shift.
 
 set west_budget [expr {0.3 * $compute_period}]
 set brick_budget [expr {0.3 * $compute_period}]
