@@ -37,8 +37,12 @@ foreach corner $corners {
   report_checks -corner $corner -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/6_final_hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
-report_clock_skew -clock clk > $reports/6_final_clock.rpt
-report_clock_latency -clock clk >> $reports/6_final_clock.rpt
+# One corner at a time, because a report over both pairs the slow latest with the fast earliest.
+file delete $reports/6_final_clock.rpt
+foreach corner $corners {
+  report_clock_skew -clock clk -corner $corner >> $reports/6_final_clock.rpt
+  report_clock_latency -clock clk -corner $corner >> $reports/6_final_clock.rpt
+}
 report_design_area > $reports/6_final_area.rpt
 report_cell_usage > $reports/6_final_cells.rpt
 
