@@ -1,4 +1,5 @@
 HANDOFF_DIR ?= build/handoff
+HANDOFF_VIEWS := $(addprefix $(DESIGN),.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 BACKEND_SETUP := $(LAYOUT_FILES) flow/setup_corners.tcl
@@ -74,6 +75,12 @@ $(HANDOFF_STAMP): | $(GDS_STAMP)
 	    $(call pnr_run,flow/handoff.tcl,$(BUILD_DIR)/8_handoff_$$corner.log) > /dev/null \
 	    || { tail -20 $(BUILD_DIR)/8_handoff_$$corner.log; exit 1; }; \
 	done
+	for mode in func shift; do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode \
+	    $(call pnr_run,flow/handoff.tcl,$(BUILD_DIR)/8_handoff_$$mode.log) > /dev/null \
+	    || { tail -20 $(BUILD_DIR)/8_handoff_$$mode.log; exit 1; }; \
+	done
+	for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF_DIR)/$$view || { echo "missing $$view"; exit 1; }; done
 	touch $@
 
 # LAYOUT PICTURE
