@@ -85,6 +85,7 @@ FINAL_NETLIST := $(BUILD_DIR)/6_final.v
 FINAL_STAGE := finish
 SCAN_CHAINS := $(BUILD_DIR)/4_scan_chains.txt
 include scripts/checks.mk
+include scripts/toplevel.mk
 
 # MODELS
 .PHONY: model-check cases
@@ -127,5 +128,5 @@ SIGNOFF_FLAGS ?=
 signoff: gds handoff layout-picture
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks check-clock-tree check-floorplan || status=1; \
+	$(MAKE) -k own-checks check-clock-tree check-floorplan check-toplevel check-toplevel-negative || status=1; \
 	exit $$status

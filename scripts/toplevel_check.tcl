@@ -1,0 +1,512 @@
+proc fail {message} {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+
+proc stop {message} {
+  puts "FAIL: $message"
+  puts "FAIL toplevel: stopped"
+  exit 1
+}
+
+# INPUTS
+# The SS session checks the pins and writes its slacks. The FF session, run after it, adds its
+# own and writes the table.
+set failures 0
+foreach name {TOPLEVEL_CORNER TOPLEVEL_LEF TOPLEVEL_NETLIST TOPLEVEL_DIR FLOW_HOME} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+}
+set corner $::env(TOPLEVEL_CORNER)
+if {$corner ni {ss ff}} {
+  stop "TOPLEVEL_CORNER is '$corner', not ss or ff"
+}
+set corner_name [string toupper $corner]
+set view_variable TOPLEVEL_LIB_$corner_name
+if {![info exists ::env($view_variable)]} {
+  stop "$view_variable is not set"
+}
+set view $::env($view_variable)
+set lef $::env(TOPLEVEL_LEF)
+set out_dir $::env(TOPLEVEL_DIR)
+foreach path [list $lef $::env(TOPLEVEL_NETLIST) $view sdc/clocks.sdc sdc/ports.sdc flow/settings.tcl flow/pins.tcl] {
+  if {![file isfile $path] || [file size $path] == 0} {
+    stop "$path is missing or empty"
+  }
+}
+file mkdir $out_dir
+file delete $out_dir/$corner.result $out_dir/slack.txt
+
+# SPECIFICATION
+set compute_period 943.0
+set config_period 4000.0
+
+# INTERFACES
+# Outside delays of the specification, counted from the mean clock arrival at the block's
+# registers. The first interface that names or matches a port takes it. A reset has no outside
+# delay but the block's maximum-delay bound of one compute period.
+set interfaces [list \
+  descriptors {ray_t*} clk 375.0 \
+  sums {sum_t*} clk 375.0 \
+  "brick load" {brick_in_t*} clk 470.0 \
+  "brick unload" {brick_out_t*} clk 470.0 \
+  "register port" {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*} cfg_clk 1800.0 \
+  "scan chain 15" {scan_in[15] scan_out[15]} cfg_clk [expr {0.3 * $config_period}] \
+  "scan chains 0 to 14" {scan_in* scan_out*} clk [expr {0.3 * $compute_period}] \
+  "compute reset" {rst_n} clk reset \
+  "configuration reset" {cfg_rst_n} cfg_clk reset]
+
+# PORTS WITHOUT A CHECK
+# port, check left out and reason
+set unchecked {
+  clk           {all  "compute clock, whose insertion delay is read from the view"}
+  cfg_clk       {all  "configuration clock, whose insertion delay is read from the view"}
+  rst_n         {hold "asynchronous at the pin and synchronized inside, so the block bounds its delay and checks no hold"}
+  cfg_rst_n     {hold "asynchronous at the pin and synchronized inside, so the block bounds its delay and checks no hold"}
+  scan_en       {all  "held at 0 by case analysis in the functional mode that the views are written in"}
+  cfg_addr[0]   {all  "the register port ignores the byte offset, so the pin drives nothing"}
+  cfg_addr[1]   {all  "the register port ignores the byte offset, so the pin drives nothing"}
+  ray_tdata[95] {all  "reserved descriptor bit, ignored, so the pin drives nothing"}
+}
+
+proc skipped {name} {
+  global unchecked
+  if {![dict exists $unchecked $name]} {
+    return ""
+  }
+  lindex [dict get $unchecked $name] 0
+}
+
+# VIEWS
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+if {[catch {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  read_lef $lef
+  read_liberty $view
+} message]} {
+  stop "reading the views: $message"
+}
+set master [[ord::get_db] findMaster projector]
+if {$master eq "" || $master eq "NULL"} {
+  stop "$lef has no macro projector"
+}
+set lib_pins {}
+foreach lib_pin [get_lib_pins -quiet */projector/*] {
+  dict set lib_pins [get_property $lib_pin name] 1
+}
+if {![dict size $lib_pins]} {
+  stop "$view has no cell projector with pins"
+}
+
+# WRAPPER
+# A top module whose ports connect straight to one instance, with a port for each signal pin of the LEF.
+set pins {}
+set pin_directions {}
+set directions {}
+set indices {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  set name [$mterm getName]
+  dict set pins $name $mterm
+  dict set pin_directions $name [string tolower [$mterm getIoType]]
+  if {![regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
+    set base $name
+    set index ""
+  }
+  dict set directions $base [string tolower [$mterm getIoType]]
+  dict lappend indices $base $index
+}
+if {![dict size $pins]} {
+  stop "$lef has no signal pin"
+}
+set wrapper_path $out_dir/toplevel_$corner.v
+set wrapper [open $wrapper_path w]
+puts $wrapper "module toplevel ([join [dict keys $directions] {, }]);"
+dict for {base bits} $indices {
+  set range ""
+  if {[lindex $bits 0] ne ""} {
+    set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
+  }
+  puts $wrapper "  [dict get $directions $base] $range$base;"
+}
+puts $wrapper "  projector u_projector ([join [lmap base [dict keys $directions] {string cat . $base ( $base )}] {, }]);"
+puts $wrapper "endmodule"
+close $wrapper
+if {[catch {
+  read_verilog $wrapper_path
+  link_design toplevel
+} message]} {
+  stop "linking the wrapper: $message"
+}
+dict for {name mterm} $pins {
+  if {![dict exists $lib_pins $name]} {
+    fail "$name: in the LEF but not in [file tail $view]"
+  }
+  if {![llength [get_pins -quiet u_projector/$name]]} {
+    fail "$name: not connected in the wrapper"
+  }
+}
+dict for {name value} $lib_pins {
+  if {![dict exists $pins $name]} {
+    fail "$name: in [file tail $view] but missing from the LEF"
+  }
+}
+
+# PINS AGAINST THE NETLIST AND THE FLOORPLAN
+if {$corner eq "ss"} {
+  set netlist [open $::env(TOPLEVEL_NETLIST)]
+  set text [read $netlist]
+  close $netlist
+  set ports {}
+  foreach {- - - high low base} [regexp -all -inline {\n\s*(input|output|inout)\s+(\[([0-9]+):([0-9]+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;} $text] {
+    if {$high eq ""} {
+      dict set ports $base 1
+      continue
+    }
+    for {set index [expr {min($high, $low)}]} {$index <= max($high, $low)} {incr index} {
+      dict set ports "$base\[$index\]" 1
+    }
+  }
+  unset text
+  if {![dict size $ports]} {
+    stop "$::env(TOPLEVEL_NETLIST) declares no port"
+  }
+  dict for {name value} $ports {
+    if {![dict exists $pins $name]} {
+      fail "$name: a port of the netlist but missing from the LEF"
+    }
+  }
+  dict for {name mterm} $pins {
+    if {![dict exists $ports $name]} {
+      fail "$name: in the LEF but not a port of the netlist"
+    }
+  }
+
+  # The floorplan's pin regions are collected by running flow/pins.tcl on the wrapper, whose
+  # ports carry the block's pin names, with a die of the block's size.
+  source flow/settings.tcl
+  set block [ord::get_db_block]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  $block setDieArea [odb::new_Rect 0 0 $width $height]
+  set regions {}
+  proc set_io_pin_constraint {args} {
+    global regions
+    lappend regions [dict get $args -region] [dict get $args -pin_names]
+  }
+  source flow/pins.tcl
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  dict for {name mterm} $pins {
+    set region ""
+    foreach {candidate names} $regions {
+      if {$name in $names} {
+        set region $candidate
+        break
+      }
+    }
+    if {![regexp {^(left|right|top|bottom):(.*)$} $region -> side span]} {
+      fail "$name: no pin region in flow/pins.tcl"
+      continue
+    }
+    set layer [expr {$side in {left right} ? $pin_layer_horizontal : $pin_layer_vertical}]
+    set shapes 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        incr shapes
+        set box_layer [[$box getTechLayer] getName]
+        if {$box_layer ne $layer} {
+          fail "$name: on $box_layer, where the floorplan puts $side pins on $layer"
+        }
+        set edge inside
+        set position [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {[$box xMin] == 0} {
+          set edge left
+        } elseif {[$box xMax] == $width} {
+          set edge right
+        } else {
+          set position [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+          if {[$box yMin] == 0} {
+            set edge bottom
+          } elseif {[$box yMax] == $height} {
+            set edge top
+          }
+        }
+        if {$edge ne $side} {
+          fail "$name: on the $edge edge, where the floorplan puts it on the $side edge"
+        } elseif {$span ne "*"} {
+          lassign [split $span -] low high
+          if {$position < $low || $position > $high} {
+            fail "$name: at [format %.3f $position] um on the $side edge, outside $span"
+          }
+        }
+      }
+    }
+    if {!$shapes} {
+      fail "$name: no shape in the LEF"
+    }
+  }
+  puts "toplevel: [dict size $pins] pins of the LEF checked against the netlist and the regions of flow/pins.tcl"
+}
+
+# INSERTION DELAY
+# The view's arcs start at the block's clock pins, so the neighbours' registers get a virtual
+# clock whose source latency is the block's mean insertion delay, taken midway between the view's
+# earliest and latest clock tree paths. The block's clocks stay propagated, because with ideal
+# clocks the layout tool takes the tree delay out of the arcs, the earliest for setup and the
+# latest for hold.
+set library [open $view]
+set text [read $library]
+close $library
+set insertion {}
+foreach clock {clk cfg_clk} {
+  set start [string first "pin(\"$clock\")" $text]
+  set end [string first "\n    pin(" $text [expr {$start + 1}]]
+  set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set bounds {}
+  foreach type {min max} {
+    # The first entry is at zero slew, which the top's clocks have here.
+    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([-0-9.]+)}]
+    if {$start < 0 || ![regexp $pattern $group -> value]} {
+      stop "[file tail $view] has no ${type}_clock_tree_path on $clock"
+    }
+    lappend bounds $value
+  }
+  dict set insertion $clock [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0}]
+  puts [format "toplevel: %s insertion at %s %.1f ps, between %.1f and %.1f ps" \
+    $clock $corner_name [dict get $insertion $clock] {*}$bounds]
+}
+unset text
+
+# CLOCKS
+set uncertainty {}
+set clocks_sdc [open sdc/clocks.sdc]
+foreach line [split [read $clocks_sdc] "\n"] {
+  if {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) \[get_clocks (\w+)\]} $line -> check value clock]} {
+    dict set uncertainty $clock $check $value
+  }
+}
+close $clocks_sdc
+create_clock -name clk -period $compute_period [get_ports clk]
+create_clock -name cfg_clk -period $config_period [get_ports cfg_clk]
+create_clock -name clk_outside -period $compute_period
+create_clock -name cfg_clk_outside -period $config_period
+set_propagated_clock [get_clocks {clk cfg_clk}]
+foreach clock {clk cfg_clk} {
+  foreach check {setup hold} {
+    if {![dict exists $uncertainty $clock $check]} {
+      stop "sdc/clocks.sdc sets no $check uncertainty on $clock"
+    }
+    set_clock_uncertainty -$check [dict get $uncertainty $clock $check] [get_clocks [list $clock ${clock}_outside]]
+  }
+  set_clock_latency -source [dict get $insertion $clock] [get_clocks ${clock}_outside]
+}
+set_clock_groups -asynchronous -group {clk clk_outside} -group {cfg_clk cfg_clk_outside}
+
+# PORT DELAYS
+# Loads as in the block's SDC. Inputs stay ideal, as the views were written without driving cells.
+set ports_sdc [open sdc/ports.sdc]
+foreach line [split [read $ports_sdc] "\n"] {
+  if {[regexp {^set_load\s} $line]} {
+    eval $line
+  }
+}
+close $ports_sdc
+if {[dict exists $pins scan_en]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+set members {}
+dict for {name mterm} $pins {
+  set found ""
+  foreach {interface patterns clock delay} $interfaces {
+    foreach pattern $patterns {
+      if {$found eq "" && ($name eq $pattern || [string match $pattern $name])} {
+        set found $interface
+      }
+    }
+  }
+  if {$found ne ""} {
+    dict lappend members $found $name
+  } elseif {[skipped $name] ne "all"} {
+    fail "$name: in no interface of the check and not listed without a check"
+  }
+}
+foreach {interface patterns clock delay} $interfaces {
+  if {![dict exists $members $interface]} {
+    fail "$interface: no pin of the LEF matches [join $patterns {, }]"
+    continue
+  }
+  set inputs {}
+  set outputs {}
+  foreach name [dict get $members $interface] {
+    if {[dict get $pin_directions $name] eq "input"} {
+      lappend inputs $name
+    } else {
+      lappend outputs $name
+    }
+  }
+  if {$delay eq "reset"} {
+    # The view's setup arc includes the insertion delay, which the block's bound leaves out.
+    set_max_delay -ignore_clock_latency [expr {$compute_period - [dict get $insertion $clock]}] -from [get_ports $inputs]
+    set_false_path -hold -from [get_ports $inputs]
+    continue
+  }
+  foreach {ports command} [list $inputs set_input_delay $outputs set_output_delay] {
+    if {![llength $ports]} continue
+    $command -clock ${clock}_outside -max $delay [get_ports $ports]
+    $command -clock ${clock}_outside -min 0.0 [get_ports $ports]
+  }
+}
+
+# SLACK OF EVERY PORT
+set worst {}
+set timed 0
+foreach {interface patterns clock delay} $interfaces {
+  if {![dict exists $members $interface]} continue
+  foreach name [dict get $members $interface] {
+    set direction [dict get $pin_directions $name]
+    set skip [skipped $name]
+    foreach {side check} {max setup min hold} {
+      if {$skip eq "all"} {
+        if {[llength [find_timing_paths -through [get_ports $name] -path_delay $side]]} {
+          puts "NOTE: $name has a $check check in [file tail $view] but is listed without one"
+        }
+        continue
+      }
+      if {$skip eq $check} continue
+      if {$direction eq "input"} {
+        set path [find_timing_paths -from [get_ports $name] -path_delay $side]
+        set property endpoint_clock
+        set missing "no $check check against $clock"
+      } else {
+        set path [find_timing_paths -to [get_ports $name] -path_delay $side]
+        set property startpoint_clock
+        set missing "no clock-to-output arc from $clock for $check"
+      }
+      if {![llength $path]} {
+        fail "$name: $missing in [file tail $view]"
+        continue
+      }
+      set path_clock [get_property $path $property]
+      set path_clock [expr {$path_clock eq "" || $path_clock eq "NULL" ? "no clock" : [get_name $path_clock]}]
+      if {$path_clock ne $clock} {
+        fail "$name: $check timed against $path_clock, not $clock"
+      }
+      set slack [get_property $path slack]
+      if {![dict exists $worst $interface $check] || $slack < [dict get $worst $interface $check]} {
+        dict set worst $interface $check $slack
+      }
+      if {$slack < 0.0 && ($check eq "hold" || $corner eq "ss")} {
+        fail [format "%s: %s at %s misses by %.1f ps" $name $check $corner_name [expr {-$slack}]]
+      }
+    }
+    if {$skip ne "all"} {
+      incr timed
+    }
+  }
+}
+if {!$timed} {
+  fail "no port was timed"
+}
+dict for {interface checks} $worst {
+  dict for {check slack} $checks {
+    puts [format "toplevel: %s worst %s at %s %.1f ps" $interface $check $corner_name $slack]
+  }
+}
+set result [open $out_dir/$corner.result w]
+puts $result [list failures $failures insertion $insertion worst $worst timed $timed]
+close $result
+
+# TABLE
+# The FF session reads the SS session's results and writes the table of both corners.
+if {$corner eq "ff"} {
+  set ss_failures 0
+  if {[catch {
+    set ss_result [open $out_dir/ss.result]
+    set ss [read $ss_result]
+    close $ss_result
+    set ss_failures [dict get $ss failures]
+    set ss_worst [dict get $ss worst]
+    set ss_insertion [dict get $ss insertion clk]
+  } message]} {
+    fail "no results of the SS session in $out_dir: $message"
+    set ss_worst {}
+    set ss_insertion ""
+  }
+  if {$ss_insertion ne "" && [dict get $insertion clk] >= $ss_insertion} {
+    fail [format "the FF view's clk insertion of %.1f ps is not below the SS view's %.1f ps" \
+      [dict get $insertion clk] $ss_insertion]
+  }
+  proc slack_text {worst interface check} {
+    if {![dict exists $worst $interface $check]} {
+      return "none"
+    }
+    format %.1f [dict get $worst $interface $check]
+  }
+  set rows [list [list Interface Ports Clock "Setup SS (ps)" "Hold SS (ps)" "Hold FF (ps)"]]
+  foreach {interface patterns clock delay} $interfaces {
+    if {![dict exists $members $interface]} continue
+    set bits {}
+    foreach name [dict get $members $interface] {
+      if {[skipped $name] eq "all"} continue
+      if {![regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
+        set base $name
+        set index ""
+      }
+      dict lappend bits $base $index
+    }
+    set groups {}
+    foreach base [lsort [dict keys $bits]] {
+      if {[dict get $bits $base] eq "{}"} {
+        lappend groups $base
+        continue
+      }
+      set numbers [lsort -integer -decreasing [dict get $bits $base]]
+      set high [lindex $numbers 0]
+      set low $high
+      foreach number [concat [lrange $numbers 1 end] {{}}] {
+        if {$number ne "" && $number == $low - 1} {
+          set low $number
+          continue
+        }
+        lappend groups [expr {$high == $low ? "$base\[$high\]" : "$base\[$high:$low\]"}]
+        set high $number
+        set low $number
+      }
+    }
+    lappend rows [list $interface [join $groups {, }] $clock [slack_text $ss_worst $interface setup] \
+      [slack_text $ss_worst $interface hold] [slack_text $worst $interface hold]]
+  }
+  set widths {}
+  foreach column [lindex $rows 0] {
+    lappend widths 0
+  }
+  foreach row $rows {
+    set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
+  }
+  set rule [join [lmap width $widths {string repeat = $width}] "  "]
+  set table [open $out_dir/slack.txt w]
+  puts $table $rule
+  foreach row $rows {
+    puts $table [string trimright [join [lmap width $widths cell $row {format %-*s $width $cell}] "  "]]
+    if {$row eq [lindex $rows 0]} {
+      puts $table $rule
+    }
+  }
+  puts $table $rule
+  close $table
+  if {[llength $rows] < 2} {
+    fail "the slack table is empty"
+  }
+  set failures [expr {$failures + $ss_failures}]
+}
+
+# VERDICT
+if {$failures} {
+  set noun [expr {$failures == 1 ? "failure" : "failures"}]
+  puts "FAIL toplevel: $failures $noun at [expr {$corner eq "ff" ? "SS and FF" : "SS"}]"
+  exit 1
+}
+puts "PASS toplevel: $timed ports timed at $corner_name, [llength [dict keys $unchecked]] listed without a check"
+exit 0
