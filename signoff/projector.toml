@@ -47,3 +47,15 @@ reason = "address, write data and read data are held while the request or acknow
 
 [power]
 mode = "func"
+
+[[rebuilt]]
+committed = "handoff/projector.lef"
+built = "build/handoff/projector.lef"
+
+[[rebuilt]]
+committed = "handoff/projector_ss.lib"
+built = "build/handoff/projector_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/projector_ff.lib"
+built = "build/handoff/projector_ff.lib"
