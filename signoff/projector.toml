@@ -36,6 +36,12 @@ modes = ["func"]
 reason = "asynchronous reset pins, each through sync_2ff in its own clock domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "shift mode leaves scan_en free, so each reset pin also meets the scan mux of its synchronizer's first stage; it still reaches only that two-flop chain"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.transfer_request", "u_cfg_port.acknowledge"]
 reason = "four-phase request and acknowledge of the register port, each through sync_2ff"
