@@ -75,7 +75,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
 set scan_region_height [expr {$die_height / 3.0}]
-restitch_scan_chains $scan_chains $config_chain $scan_band_height $scan_region_height $results/4_scan_chains.txt
+set scan_arrival_step 5.0          ;# ps, well inside the 28 ps from a flop's clock to its QN
+restitch_scan_chains $scan_chains $config_chain $scan_band_height $scan_region_height $scan_arrival_step \
+  $results/4_scan_chains.txt
 
 # REPAIR
 set setup_margin 10.0

@@ -231,7 +231,7 @@ proc remove_dead_buffers {} {
 # block, and inside it the flops are taken leaf by leaf, from the leaf that the clock reaches last
 # to the one it reaches first. A link then never launches earlier than it captures, so the scan
 # paths need no hold cells beyond the margin. Flops on one leaf keep the fine snake order.
-proc restitch_scan_chains {chains config_chain band_height region_height report_file} {
+proc restitch_scan_chains {chains config_chain band_height region_height arrival_step report_file} {
   set block [ord::get_db_block]
   set domains {clk {} cfg_clk {}}
   foreach inst [$block getInsts] {
@@ -277,34 +277,49 @@ proc restitch_scan_chains {chains config_chain band_height region_height report_
   set index 0
   foreach part $parts {
     if {$index == $config_chain} { incr index }
-    set ordered [order_by_leaf $part $leaf_mean $fine_position]
+    set ordered [order_by_leaf $part $leaf_mean $fine_position $arrival_step]
     connect_restitched $index $ordered $report
     puts "scan: chain $index clk [llength $ordered] flops on [llength [lsort -unique [lmap inst $ordered {clock_leaf $inst}]]] leaves"
     incr index
   }
-  set ordered [order_by_leaf $config $leaf_mean $fine_position]
+  set ordered [order_by_leaf $config $leaf_mean $fine_position $arrival_step]
   connect_restitched $config_chain $ordered $report
   puts "scan: chain $config_chain cfg_clk [llength $ordered] flops"
   close $report
 }
 
-# A synchronizer's second stage keeps its place right after the first, so no chain ends on a first stage.
-proc order_by_leaf {flops leaf_mean fine_position} {
+# Leaves whose clocks arrive within one arrival step of each other are taken in snake order, so
+# that the chain does not run back and forth across its region for a few picoseconds of skew.
+# A synchronizer's second stage keeps its place right after the first, so no chain ends on a
+# first stage.
+proc order_by_leaf {flops leaf_mean fine_position arrival_step} {
+  set leaf_start {}
+  foreach inst $flops {
+    set leaf [clock_leaf $inst]
+    set position [dict get $fine_position [$inst getName]]
+    if {![dict exists $leaf_start $leaf] || $position < [dict get $leaf_start $leaf]} {
+      dict set leaf_start $leaf $position
+    }
+  }
   set keyed {}
   set previous ""
   foreach inst $flops {
     set name [$inst getName]
     if {$previous ne "" && [regexp {^(.*)\.q(\$.*)?$} $name -> prefix suffix] && [lindex $previous 0] eq "$prefix.stage1$suffix"} {
-      lappend keyed [list [lindex $previous 1] [expr {[lindex $previous 2] + 0.5}] $inst]
-    } else {
-      set entry [list [dict get $leaf_mean [clock_leaf $inst]] [dict get $fine_position $name] $inst]
-      lappend keyed $entry
-      set previous [list $name {*}[lrange $entry 0 1]]
+      lappend keyed [list {*}[lrange $previous 1 2] [expr {[lindex $previous 3] + 0.5}] $inst]
+      set previous ""
       continue
     }
-    set previous ""
+    set leaf [clock_leaf $inst]
+    set step [expr {int(floor([dict get $leaf_mean $leaf] / $arrival_step))}]
+    set entry [list $step [dict get $leaf_start $leaf] [dict get $fine_position $name] $inst]
+    lappend keyed $entry
+    set previous [list $name {*}[lrange $entry 0 2]]
   }
-  return [lmap entry [lsort -real -decreasing -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+  set keyed [lsort -real -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -decreasing -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry 3}]
 }
 
 proc connect_restitched {index flops report} {
