@@ -131,6 +131,35 @@ puts $out "hold cells with less than $long_limit ps of setup slack through them:
 foreach entry [lrange [lsort -real -index 0 $on_long] 0 4] {
   puts $out [format "  %-12s %7.1f ps" [lindex $entry 1] [lindex $entry 0]]
 }
+
+# SCAN LINK ORDER
+# Clock arrival at the capturing flop less that at the launching flop, at the fast corner, for
+# every link of the chain order that the clock tree stage wrote.
+set chain_file $results/4_scan_chains.txt
+if {[file exists $chain_file]} {
+  set source [open $chain_file]
+  set previous {}
+  set counts {0 0 10 0 20 0}
+  set links 0
+  foreach line [split [read $source] "\n"] {
+    if {[llength $line] != 3} continue
+    lassign $line chain position name
+    set arrival [get_property [get_pins -of_objects [get_cells $name] -filter "name == CLK"] arrival_min_rise]
+    if {[lindex $previous 0] eq $chain} {
+      set later [expr {$arrival - [lindex $previous 1]}]
+      incr links
+      foreach limit {0 10 20} {
+        if {$later > $limit} { dict incr counts $limit }
+      }
+    }
+    set previous [list $chain $arrival]
+  }
+  close $source
+  puts $out "scan links in $chain_file: $links"
+  foreach limit {0 10 20} {
+    puts $out "  capture clock later than launch by more than $limit ps: [dict get $counts $limit]"
+  }
+}
 close $out
 
 # WORST PATHS OF EACH CLASS
