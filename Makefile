@@ -119,6 +119,13 @@ ci-netlist-checks: place
 	$(MAKE) check-gating check-vt FINAL_NETLIST=$(BUILD_DIR)/3_place.v FINAL_STAGE=place
 	$(CHECK_ENV) scripts/reset_check.sh rtl
 
+# WORST PATHS ON RECORD
+# Excerpts of the last sign-off run's own timing reports, for runs/.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+.PHONY: signoff-paths
+signoff-paths:
+	python3 scripts/signoff_paths.py $(SIGNOFF_OUT) runs/signoff_paths.rst
+
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks of
 # the targets that it does not measure. Every part runs, and any failure fails.
