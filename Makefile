@@ -121,10 +121,12 @@ ci-netlist-checks: place
 
 # WORST PATHS ON RECORD
 # Excerpts of the last sign-off run's own timing reports, for runs/.
+# RUN_NAME names the run in the excerpt, e.g. RUN_NAME="clean checkout of 1d80637".
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+RUN_NAME ?=
 .PHONY: signoff-paths
 signoff-paths:
-	python3 scripts/signoff_paths.py $(SIGNOFF_OUT) runs/signoff_paths.rst
+	python3 scripts/signoff_paths.py $(SIGNOFF_OUT) runs/signoff_paths.rst "$(RUN_NAME)"
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks of

@@ -268,11 +268,12 @@ def mode_section(folder, mode):
 
 
 def main():
-    if len(sys.argv) > 3:
-        print("usage: signoff_paths.py [SIGNOFF_FOLDER [OUTPUT.rst]]", file=sys.stderr)
+    if len(sys.argv) > 4:
+        print("usage: signoff_paths.py [SIGNOFF_FOLDER [OUTPUT.rst [RUN_NAME]]]", file=sys.stderr)
         return 1
     folder = Path(sys.argv[1] if len(sys.argv) > 1 else "build/signoff/projector")
     output = Path(sys.argv[2] if len(sys.argv) > 2 else "runs/signoff_paths.rst")
+    name = sys.argv[3] if len(sys.argv) > 3 else ""
 
     try:
         if not (folder / "timing").is_dir():
@@ -285,7 +286,7 @@ def main():
 
     # Document
     run = shown(folder)
-    summary = f"The sign-off run in ``{run}`` gave the verdict {verdict}"
+    summary = f"The sign-off run in ``{run}``{' (' + name + ')' if name else ''} gave the verdict {verdict}"
     if open_checks:
         summary += f" ({listing(open_checks)} did not pass)"
     summary += f", with setup_slack_ns = {setup} and hold_slack_ns = {hold} in its report.json."
