@@ -33,9 +33,16 @@ source flow/bank_edges.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
 # The delay cells are freed for hold repair alone, as at the clock tree stage.
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin
+
+# HOLD CELLS OFF LONG PATHS
+source flow/hold_branches.tcl
+set long_path_slack 150.0
+set rewired [move_hold_chains $long_path_slack]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 detailed_placement
@@ -55,6 +62,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set touched [dict merge $touched $rewired]
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
