@@ -42,7 +42,8 @@ repair_timing -hold -hold_margin $hold_margin
 # HOLD CELLS OFF LONG PATHS
 source flow/hold_branches.tcl
 set long_path_slack 150.0
-set rewired [move_hold_chains $long_path_slack]
+set rewired [move_hold_chains $long_path_slack $hold_margin]
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 detailed_placement

@@ -2,7 +2,8 @@
 # Hold repair pads a net at its driver. Where the padded net feeds one inverter or buffer whose
 # output splits into a short branch (a bank pin that needs 50 ps of hold) and a long one (the
 # distance compares that decide the stall), the delay lands on the long path too. Such a chain
-# is moved behind the inverter and onto the loads whose setup slack can take it.
+# is moved behind the inverter, onto the loads that need its delay for hold and whose setup
+# slack can take it.
 
 proc is_hold_cell {inst} {
   return [regexp {^hold[0-9]+$} [$inst getName]]
@@ -27,7 +28,7 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-proc move_hold_chains {long_limit} {
+proc move_hold_chains {long_limit hold_margin} {
   set block [ord::get_db_block]
   set rewired {}
   foreach head [$block getInsts] {
@@ -51,13 +52,18 @@ proc move_hold_chains {long_limit} {
     if {[get_property [get_pins [$head getName]/Y] slack_max] >= $long_limit} continue
 
     # BRANCHES
+    # A load is short when its setup slack can take the chain, and needs the chain when its hold
+    # slack would fall under the margin without the chain's delay.
+    set chain_delay [expr {[get_property [get_pins [$tail getName]/Y] arrival_min_rise] \
+      - [get_property [get_pins [$head getName]/A] arrival_min_rise]}]
     set gate_net [[$gate findITerm Y] getNet]
     set short {}
     set long {}
     foreach load [net_loads $gate_net] {
-      if {[get_property [get_pins [pin_name $load]] slack_max] < $long_limit} {
+      set pin [get_pins [pin_name $load]]
+      if {[get_property $pin slack_max] < $long_limit} {
         lappend long $load
-      } else {
+      } elseif {[get_property $pin slack_min] - $chain_delay < $hold_margin} {
         lappend short $load
       }
     }
@@ -71,6 +77,19 @@ proc move_hold_chains {long_limit} {
     foreach load $short {
       $load disconnect
       $load connect $chain_net
+    }
+
+    # The chain goes next to the first of its new loads, so that its small cells do not drive the
+    # wire from the gate. The placer legalizes them afterwards.
+    lassign [[lindex $short 0] getAvgXY] found x y
+    if {$found} {
+      set cell $head
+      while {1} {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        if {$cell eq $tail} break
+        set cell [[lindex [net_loads [[$cell findITerm Y] getNet]] 0] getInst]
+      }
     }
     foreach net [list $input_net $chain_net $gate_net] {
       dict set rewired [$net getName] $net
