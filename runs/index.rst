@@ -83,3 +83,45 @@ The records beside this file give the cause and the fix.
      - cleared by detailed route
      - 0 router, 0 deck
      - 17,563 um2, 64.4%
+   * - scan chains stitched again after the tree, strict leaf order (Hold
+       cells, Scan enable)
+     - sign-off, failed crossings (reset pins in shift, then listed)
+     - +65.8 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - cleared by detailed route
+     - 0 router, 0 deck
+     - 17,563 um2, 62.5%
+   * - tree skew bound of 20 ps in place of 40 ps (Hold cells)
+     - clock tree, dropped
+     - +27.4
+     - 0
+     - +5.1
+     - not reached
+     - not run
+     - 17,563 um2
+   * - leaves in 5 ps steps of arrival (Hold cells)
+     - sign-off, SIGNOFF PASS
+     - +53.1 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - cleared by detailed route
+     - 0 router, 0 deck
+     - 17,563 um2, 62.4%
+   * - hold chains moved onto the short branch, first version (Hold cells)
+     - sign-off, failed electrical (12 pins over the slew limit)
+     - +53.1 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - cleared by detailed route
+     - 0 router, 0 deck
+     - 17,563 um2, 62.4%
+   * - hold chains onto the loads that need them, placed beside them
+       (Whole sign-off runs, Stall path)
+     - sign-off, SIGNOFF PASS
+     - +53.1 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - cleared by detailed route
+     - 0 router, 0 deck
+     - 17,563 um2, 62.4%

@@ -4,35 +4,42 @@ Stall path on the routed layout
 The stall is the one signal that has to cross the whole block within a
 cycle: it is decided from the distance-six compares beside the banks at the
 east end and reaches every frozen stage's clock gate, the context gates at
-the west end included. We timed it on the final database of the
-clean-checkout build behind the whole sign-off run, at the slow corner with
-its extracted parasitics (``scripts/stall_path.tcl``, run by the layout tool
+the west end included. We timed it on the final database of each layout, at
+the slow corner with its extracted parasitics (``scripts/stall_path.tcl``, run by the layout tool
 with ``RESULTS_DIR=build/projector``), over the 154 clock-gate enables in the
 lanes.
 
-The worst path runs from lane 1's bank 1 write-address register to the gate
-of a lane 0 context at the far side of the block::
+On the layout of commit 1d80637 the worst path ran from lane 1's bank 1
+write-address register to the gate of a lane 0 context at the far side of
+the block, with 107.3 ps of slack.
+Two hold buffers (70 ps) sat on the write address at the start of the path.
+Hold repair had put them at the register's output, ahead of the one
+inverter that feeds both the bank's address pin, which needs 50 ps of hold,
+and the distance compares.
 
-    Startpoint: u_lane1.u_bank1.w_address[0]$_DFF_P_
+The ECO now moves such a chain behind the inverter and onto the bank pin
+alone (``flow/hold_branches.tcl``, see the run record Hold cells). On the
+final layout of commit 83461c7 the worst path starts at lane 1's bank 3
+A0 address and has no hold cell on it::
+
+    Startpoint: u_lane1.u_bank3.a0_address[5]$_DFF_P_
     Endpoint: u_lane0.u_context.gen_context[1].u_moving_gate.u_icg
-      285.4 ^ u_lane1.u_bank1.w_address[0]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_L)
-      365.0 v u_lane1.u_bank1.w_address[0]$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)
-      404.3 v hold6119/Y (BUFx4_ASAP7_75t_L)
-      435.1 v hold6120/Y (BUFx4_ASAP7_75t_L)
-      686.6 v _43847_/Y (OR2x6_ASAP7_75t_SL)      (fanout 13)
-      735.0 v rebuffer3384/Y (INVx6_ASAP7_75t_L)  (fanout 13)
-      902.8 ^ u_lane0.u_context.gen_context[1].u_moving_gate.u_icg/ENA
-     1010.1   data required time
-      107.3   slack (MET)
+      285.3 ^ u_lane1.u_bank3.a0_address[5]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_L)
+      385.8 ^ u_lane1.u_bank3.a0_address[5]$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)
+      452.3 v _43755_/Y (INVx1_ASAP7_75t_SL)
+      638.3 v _43845_/Y (OR5x1_ASAP7_75t_SL)
+      916.0 ^ _44743_/Y (AO21x2_ASAP7_75t_L)
+      923.8 ^ u_lane0.u_context.gen_context[1].u_moving_gate.u_icg/ENA (ICGx8DC_ASAP7_75t_L)
+     1008.7   data required time
+       85.0   slack (MET)
 
 From the clock pin of the compare register to the gate's enable the path
-takes 617 ps, against the plan's budget of about 620 ps for logic and wire.
-It meets with 107 ps to spare because the gates at the west end are clocked
-about 25 ps later than the bank registers and the gate's own setup is
-counted in the required time. Two hold buffers (70 ps) sit on the write
-address at the start of the path. They come from hold repair on the same
-register's other, short paths, and they are the first thing to take back if
-this path ever binds.
+takes 639 ps, against the plan's budget of about 620 ps for logic and wire.
+It meets with 85 ps to spare because the gates at the west end are clocked
+later than the bank registers and the gate's own setup is counted in the
+required time. Of the 3,161 hold cells of this layout, 4 sit on paths with
+less than 100 ps of setup slack (the worst 75.4 ps), none of them on the
+stall.
 
 Only the slow corner was timed here. The path is also covered by the
 sign-off's ``slack`` check at every corner, which passed.
