@@ -72,6 +72,68 @@ out after the reset; that case is not tested. The same round of tests
 raised coverage to 99.0% of lines and 99.2% of branches (``--only
 design,bench,coverage,mutants``).
 
+Run after the chains were stitched again
+----------------------------------------
+
+The scan chains are now stitched again after the clock tree, the ECO moves
+hold chains onto the branches that need them, and ``scan_en`` is timed in
+shift mode (run records Hold cells and Scan enable). ``make signoff
+SIGNOFF_FLAGS=--record`` ran on the working tree at commit 83461c7, whose
+build was current, and took 17 minutes. Two runs before it failed and were
+mended: one on the crossing of the reset pins in shift mode, which the case
+analysis had hidden, and one on 12 pins over the slew limit where the first
+version of the hold-chain move left small cells driving a long wire. The
+verdict and the figures::
+
+    PASS  rebuilt      3 of 3 items passed, 3 s
+    PASS  crossings    8 of 8 items passed, 222 s
+    PASS  electrical   13 of 13 items passed, 288 s
+    PASS  slack        36 of 36 items passed, 302 s
+    PASS  ir           2 of 2 items passed, 790 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS projector: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+========================================= ===================================
+Figure                                    Value
+========================================= ===================================
+setup slack, func, SS                     +53.1 ps
+hold slack, func, FF and SS               +6.6 ps and +23.9 ps
+setup slack, shift, SS                    +6.48 ns (on the scan-enable tree)
+clock latency, skew, port-register skew   263 ps, 34 ps, 20 ps
+clock slew at the registers, typical      30 ps
+IR drop, VDD and VSS                      0.73% (5.1 mV), 1.02% (7.2 mV)
+power of the workload, typical corner     77.7 mW, 51.8 mW of it in the banks
+placed cells, synthesized cells           46,543 and 38,526
+die, utilization after routing            148.176 by 118.530 um, 62.4%
+lines, branches covered                   99.0%, 99.2%
+mutants caught, general and control       29 of 30, 19 of 20
+router violations, deck markers judged    0, 0
+========================================= ===================================
+
+The project's own checks passed on the same layout: the negative cases, the
+gated flops (97.7%), the SLVT share (6.8%), the four-state reset check, the
+scan shift through all 16 chains in the order of ``4_scan_chains.txt``, the
+clock tree (insertion 303.9 ps, skew 35.8 ps at the slow corner), the
+floorplan check, and the top-level read of the hand-off views with its
+negative cases (run record Hand-off views read at a top level).
+
+Where the margin is
+~~~~~~~~~~~~~~~~~~~
+
+``runs/signoff_paths.rst`` (``make signoff-paths``) holds the worst paths of
+this run, copied from the sign-off's reports. The setup margin at SS lies in
+the arithmetic of the stepper, from ``r_factor_u`` through an OR2x4 with a
+fanout of 42 and a chain of FAx1 cells to ``d_weight``, and the 100 worst
+endpoints (53 to 89 ps) spread over both steppers, the sum trees, the banks'
+multipliers and the contexts, so no single unit holds the block back. The
+next things to try would be a stronger or cloned driver for that fanout of
+42, SLVT on the full adders of the stepper path within the 28% bar, and
+closer skew between the stepper's gated branches. The worst hold paths, at FF
+(+6.6 ps) and at SS (+23.9 ps), both end at ``u_cfg_port.hold_wdata[13]``
+behind one delay cell on ``cfg_wdata[13]``, where the minimum input delay is
+0.
+
 Not judged here: antenna rules (the kit has none), and the bank macros,
 which have a typical-only timing view and no layout, so every path and power
 figure that touches them is an estimate. The DRC deck ran on 36 of the die's
