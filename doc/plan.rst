@@ -266,7 +266,9 @@ sustained workload, showed that two, three, four and eight contexts meet
 both throughput targets, and the requirements accept two to eight. Of
 these, two contexts give the routed cell count nearest the planned 50,000
 (51,841 against 53,918 for four and 58,203 for eight), as the run record
-Number of ray contexts shows.
+Number of ray contexts shows. Those counts were taken before the scan chains
+were stitched again after the clock tree, which took about 4,900 hold cells
+out of the two-context layout. The other variants were not laid out again.
 
 Sizing by the cycle model
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,8 +348,11 @@ the synchronizers and a few control flags run on the free clock.
 
 The design has full scan with 16 chains. Chains 0 to 14 hold the ``clk``
 flops and chain 15 the ``cfg_clk`` flops, so no chain mixes the two domains.
-The timing modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en``
-at 1, both clocks at 10 ns).
+The chains are stitched by location after the first placement and again
+after the clock tree, when each chain takes its flops from the latest clock
+leaf to the earliest, so that scan links need almost no hold cells. The
+timing modes are ``func`` (``scan_en`` at 0) and ``shift`` (both clocks at
+10 ns, with ``scan_en`` timed from its port at 30% of the period).
 
 Sustained workload
 ------------------
@@ -442,25 +447,40 @@ Die size
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 30 35 35
 
    * - Quantity
      - Estimate
+     - Final layout
    * - standard cells
-     - about 50,000 (about 7,800 flops), about 5,900 um2 at about
+     - about 50,000 placed (about 7,800 flops), about 5,900 um2 at about
        0.12 um2 each
+     - 46,543 placed (11,163 flops), 38,509 synthesized, 7,922 um2
    * - macros
      - 8 of 8.36 by 33.6 um (281 um2), 2,250 um2
+     - as estimated, 2,247 um2
    * - placed area
      - about 8,150 um2
+     - 10,170 um2
    * - die at 52% starting utilization
      - about 15,700 um2
+     - 17,563 um2 at 52.66%
    * - die at 1.25 to 1
      - about 140 by 112 um
+     - 148.176 by 118.530 um
 
 The floorplan script takes the cell area from the synthesized netlist and
-keeps the ratio and the utilization, so these figures are the starting
-point.
+keeps the ratio and the utilization, so the estimates were only the starting
+point. The final column comes from the sign-off run named in the README.
+
+The first layouts to sign off placed about 51,300 cells against this
+estimate, 8,027 of them hold cells. Once the scan chains were stitched again
+after the clock tree (see the run record Hold cells), hold repair needed
+about 3,200 cells, and the block places 46,543 cells, 7% under
+the estimate. The
+difference is the hold cells that the first chain order needed, so we take
+about 46,500 placed cells as the size of this design and add no logic to
+reach the old figure. The number of contexts stays at two.
 
 RTL freeze
 ~~~~~~~~~~
@@ -475,7 +495,7 @@ Quantity                   Frozen netlist
 die                        148.176 by 118.530 um, 17,563 um2
 core                       144.072 by 114.210 um, 16,454 um2
 starting utilization       52.66%
-utilization after routing  64.6%
+utilization after routing  62.4%
 ========================== ==========================
 
 A later change to the RTL needs a reason from a report, a review or a
@@ -484,67 +504,163 @@ failing test.
 Macros
 ~~~~~~
 
-Each lane's four banks form a row about 10 um inside the lane's outer edge
-(north for lane 1, south for lane 0), with its east end 10 um inside the
-east edge. The macros' pins are on their west edge (M4). Banks are paired
-(0 with 1 and 2 with 3, the two banks that one brick beat writes), the left
-macro of a pair mirrored (MY) and the right one unrotated (R0), so the two
-pin edges of a pair face one channel. A channel is 17 um wide and holds the
-A0 and W registers, the compares and the read data registers of its two
-banks, with room for the hold buffers that the macro inputs need at the
-fast corner. Each macro has a 1 um keep-out, which leaves 15 um of row in a
-channel, enough for the rows to get tap cells. The two pairs stand back to
-back, their keep-outs touching, so a row is 69 um long (four macros of
-8.36 um, two channels and 2 um between the pairs) and 34 um tall. Lane 1's
-row spans about 68 to 102 um from the south edge and lane 0's about 10 to
-44 um, which leaves about 25 um on the centre line.
+A bank macro (``fakeregfile_128x64``) is 8.36 um wide and 33.6 um tall, and
+its signal pins lie on its west edge on M4. Each lane's four banks stand in
+one row at the east end, lane 1 along the north edge and lane 0 along the
+south edge. Banks are paired (0 with 1 and 2 with 3, the two banks that one
+brick beat writes). The left macro of a pair is mirrored (MY) and the right
+one unrotated (R0), so the two pin edges of a pair face one channel. The
+floorplan script places the banks from these floorplan settings:
 
-The band between a bank row and the die edge holds the port buffers and, in
-lane 1, the brick registers. A registered brick bus runs down the east side,
-between the banks and the east edge, to lane 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Setting
+     - Value
+     - Distance
+   * - ``bank_row_inset``
+     - 10 um
+     - from a row to the lane's outer die edge
+   * - ``bank_east_band``
+     - 6 um
+     - from the east end of a row to the east die edge
+   * - ``bank_channel``
+     - 12 um
+     - between the two pin edges of a pair
+   * - ``bank_back_gap``
+     - 4 um
+     - between the back edges of the two pairs
+   * - ``macro_halo``
+     - 2 um
+     - keep-out around each macro, where the cell rows are cut
+
+A row holds four macros of 8.36 um, two channels of 12 um and the 4 um gap,
+so it is 61.44 um long and 33.6 um tall. On the 148.176 by 118.530 um die its
+east end lies at 142.176 um and its west end at 80.736 um. Lane 0's row
+starts 10 um above the south edge and lane 1's at 118.530 - 10 - 33.6 =
+74.930 um. The layout tool moves each row up to the next multiple of the M4
+pitch (0.048 um), so the floorplan DEF has the rows at 10.032 and 74.976 um,
+and lane 1's row ends 9.954 um below the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Banks
+     - x (um)
+     - Orientation
+     - Pin edge faces
+   * - 0 and 4
+     - 80.736
+     - MY
+     - east
+   * - 1 and 5
+     - 101.096
+     - R0
+     - west
+   * - 2 and 6
+     - 113.456
+     - MY
+     - east
+   * - 3 and 7
+     - 133.816
+     - R0
+     - west
+
+Banks 0 to 3 stand at y 10.032 um and banks 4 to 7 at y 74.976 um. The bands
+around a row work out as follows:
+
+* The channel is 12 um wide, not the 17 um first planned to hold the A0, W
+  and read data registers of both banks, and after the two halos it keeps
+  8 um of rows (148 sites) with a tap cell at each end. No placement region
+  holds those registers in the channel, so the placer decides where they go.
+* The halo is 2 um, not the 1 um first planned, and matches the 2 um at which
+  the bank power grid stops the core straps at a pin edge.
+* The back gap of 4 um is two halos, so the keep-outs of the two pairs touch
+  and no row is left between them.
+* The east band is 6 um, not the 10 um first planned, and is the room left
+  for the registered brick bus that runs down the east side to lane 0. It
+  holds the 2.052 um core margin, 1.944 um of rows (36 sites) and the halo.
+* Between a row and its outer die edge, the 10 um hold the 2.160 um core
+  margin, 21 full rows (5.67 um) and the halo. This band holds the port
+  buffers and, in lane 1, the brick registers.
+* The two rows stand 31.344 um apart (74.976 - 43.632), which leaves 100 full
+  rows (27 um) between the halos on the centre line.
 
 Pins and centre line
 ~~~~~~~~~~~~~~~~~~~~
 
+The pin script gives each group of pins a region of its edge, and the layout
+tool places them on M4 on the west edge (``pin_layer_horizontal`` in the pin
+settings) and on M5 on the north and south edges (``pin_layer_vertical``).
+Positions are measured from the southwest corner.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 10 34 44
 
    * - Edge
+     - Layer
      - Pins
+     - Region
    * - west
+     - M4
      - ``ray_*``, ``sum_*``
+     - the whole edge
    * - north
-     - ``brick_in_*`` on the west half, ``brick_out_*`` on the east half
+     - M5
+     - ``brick_in_*``
+     - west half, 0 to 74.088 um
+   * - north
+     - M5
+     - ``brick_out_*``
+     - east half, 74.088 to 148.176 um
    * - south
-     - ``clk`` at the southwest corner, ``rst_n``, ``cfg_clk``,
-       ``cfg_rst_n`` and ``cfg_*`` on the west part, ``scan_*`` on the east
-       part
+     - M5
+     - ``clk``
+     - 0 to 8.052 um, the core margin and ``clock_corner_span`` (6 um)
+   * - south
+     - M5
+     - ``rst_n``, ``cfg_rst_n``
+     - 8.052 to 16 um (``reset_span``)
+   * - south
+     - M5
+     - ``cfg_clk`` and the other ``cfg_*``
+     - 16 um to 45% of the width (66.68 um)
+   * - south
+     - M5
+     - ``scan_*``
+     - 55% of the width (81.50 um) to the east corner
    * - east
+     -
      - none
+     -
 
-Signal pins use horizontal layers (M4, M6) on the west edge and vertical
-layers (M5, M7) on the north and south edges. The stall control sits on the
-centre line between the lanes, so the stall reaches both lanes with equal
-wire.
+In the final DEF of commit 83461c7 every pin lies in
+its region, with ``clk`` at 7.98 um. The stall control sits on the centre
+line between the lanes, so the stall reaches both lanes with equal wire.
 
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the southwest corner from the chip spine. A trunk on the
-upper signal layers reaches the centre of the die, and a balanced tree feeds
-both lanes from there, with the macros' clock pins on the same tree as the
-registers. Insertion delay is at most 350 ps and skew at most 80 ps at the
-slow corner. The ray generator and the DMA launch and capture on the same
-spine with balanced latency, so the port registers are kept near the mean
-arrival. ``cfg_clk`` has a small separate tree at the southwest.
+``clk`` enters at the southwest corner from the chip spine. A trunk of three
+BUFx16f buffers, whose nets keep double spacing, takes it to the centre of
+the die (74.088, 59.265 um), and a balanced tree feeds both lanes from
+there, with the macros' clock pins on the same tree as the registers. Clock
+nets route on M4 to M7 (``clock_layer_bottom`` in the routing settings).
+Insertion delay is at most 350 ps and skew at most 80 ps at the slow corner.
+The ray generator and the DMA launch and capture on the same spine with
+balanced latency, so the port registers are kept near the mean arrival.
+``cfg_clk`` has a small separate tree at the southwest.
 
 Power grid
 ----------
 
 The grid has M1 and M2 rails under the cell rows, straps that alternate in
 direction from M5 to M9, and a finer grid over each bank. The M9 straps are
-the block's power pins. Signals route on M1 to M7; M8 and M9 carry power only.
+the block's power pins. Signals route on M2 to M7, within the M1 to M7 that
+the requirements allow, and M8 and M9 carry power only.
 
 .. list-table::
    :header-rows: 1
