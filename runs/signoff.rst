@@ -134,6 +134,29 @@ closer skew between the stepper's gated branches. The worst hold paths, at FF
 behind one delay cell on ``cfg_wdata[13]``, where the minimum input delay is
 0.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
+eacee84 (tag ``v1.0``), beside the project so that the lock was compared,
+with an empty build folder and an empty home folder. It rebuilt the layout
+from the RTL and took 27 minutes. The final DEF equals the one of the run of
+83461c7 byte for byte, and the figures agree with it::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 3 s
+    PASS  slack        36 of 36 items passed, 336 s
+    PASS  ir           2 of 2 items passed, 985 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS projector: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The report marks the run as a release run. The project's own checks passed
+after it: the negative cases, gating, SLVT share, the reset checks, the scan
+shift, the clock tree, the floorplan check and the top-level read of the
+views with its negative cases. ``runs/signoff_paths.rst`` was written from
+this run.
+
 Not judged here: antenna rules (the kit has none), and the bank macros,
 which have a typical-only timing view and no layout, so every path and power
 figure that touches them is an estimate. The DRC deck ran on 36 of the die's
