@@ -382,6 +382,6 @@ Scan
 
 In scan shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns.
 Each of the 16 chains holds flip-flops of one clock domain only. Chains
-are stitched after placement, and their order is given in the
+are stitched after the clock tree, and their order is given in the
 implementation's reports. Clock gates pass the clock while ``scan_en`` is
 high.

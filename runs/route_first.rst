@@ -49,5 +49,6 @@ Global routing did not end clean: 184 gcells stayed overflowed after the
 first pass and 58 after repair, in the band above lane 1's bank 0 (x 80 to
 90 um, y 110 to 120 um) and in the channel west of that bank. Detailed
 routing cleared them. Hold repair after the tree inserted about 6,800
-buffers, which we take to be mostly on the direct scan links between flops;
-we did not count them by path.
+buffers, which we took to be mostly on the direct scan links between flops;
+we did not count them by path then. The run record Hold cells counts them
+on a later layout (6,497 of 8,027 on scan links) and removes the cause.

@@ -49,7 +49,8 @@ router violations, deck markers judged    0, 0
 ========================================= ===================================
 
 The project's own checks then passed on the same layout: the negative cases
-were each rejected, the size (38,509 cells against 75,000), the gated flops
+were each rejected, the size (38,509 cells against 75,000, an own check since
+removed in favour of the sign-off's figures), the gated flops
 (10,905 of 11,163, 97.7%), the SLVT share (4.1%), the four-state reset check
 on the RTL and the synthesized netlist, the scan shift through all 16 chains
 of the final netlist, the clock tree (insertion 304.1 ps, skew 35.9 ps at
