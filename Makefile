@@ -66,6 +66,25 @@ check-floorplan: $(PLACE_STAMP)
 	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/3_place.def \
 	  $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD_DIR)/check_placed.log) | grep -E '^(PASS|FAIL|[0-9]+ passed)'
 
+# $(call floorplan_reject,DEF,PATTERN): the check must fail on DEF with a line that matches PATTERN
+floorplan_reject = out=$$(CHECK_STAGE=floorplan CHECK_DEF=$(1) \
+  $(call pnr_run,scripts/check_floorplan.tcl,$(basename $(1)).log) 2>&1); status=$$?; \
+  echo "$$out" | grep '^FAIL'; \
+  if [ $$status -eq 0 ] || ! grep -q '$(2)' <<< "$$out"; then echo "not rejected: $(2)"; exit 1; fi
+
+# Lane 0 with bank 0 moved 4 um east, which leaves an 8 um channel, and with bank 1
+# moved 1 um north into the rows above it.
+.PHONY: check-floorplan-negative
+check-floorplan-negative: $(PLACE_STAMP)
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/move_macro.py $(BUILD_DIR)/2_floorplan.def u_lane0.u_bank0.u_ram.u_macro 4.0 0.0 \
+	  $(CHECKS_DIR)/floorplan_channel.def
+	@$(call floorplan_reject,$(CHECKS_DIR)/floorplan_channel.def,^FAIL channel: u_lane0.u_bank0.u_ram.u_macro to u_lane0.u_bank1.u_ram.u_macro)
+	@python3 scripts/move_macro.py $(BUILD_DIR)/2_floorplan.def u_lane0.u_bank1.u_ram.u_macro 0.0 1.0 \
+	  $(CHECKS_DIR)/floorplan_halo.def
+	@$(call floorplan_reject,$(CHECKS_DIR)/floorplan_halo.def,^FAIL keepout: u_lane0.u_bank1.u_ram.u_macro)
+	@echo "PASS: every negative case was rejected"
+
 early: $(PLACE_STAMP)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def --out $(BUILD_DIR)/signoff_early
 
@@ -74,7 +93,7 @@ equiv: $(PLACE_STAMP)
 	  || (tail -20 $(BUILD_DIR)/reference.log; exit 1)
 	$(call equiv_run,$(BUILD_DIR)/equiv,$(BUILD_DIR)/reference.v,$(BUILD_DIR)/3_place.v,$(BUILD_DIR)/synth/stages)
 
-ci-flow: check-floorplan early equiv
+ci-flow: check-floorplan check-floorplan-negative early equiv
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
@@ -137,5 +156,5 @@ SIGNOFF_FLAGS ?=
 signoff: gds handoff layout-picture
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks check-clock-tree check-floorplan check-toplevel check-toplevel-negative || status=1; \
+	$(MAKE) -k own-checks check-clock-tree check-floorplan check-floorplan-negative check-toplevel check-toplevel-negative || status=1; \
 	exit $$status

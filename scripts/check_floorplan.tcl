@@ -19,14 +19,10 @@ set utilization_target 52.0
 set utilization_tolerance 2.0
 set aspect_target 1.25
 set aspect_tolerance 0.01
-set halo_least 1.0
-set channel_least 4.0
 set chain_count 16
 set chain_spread 2
-set corner_span 10.0
 set signal_top M7
 set power_only {M8 M9}
-set bank_master fakeregfile_128x64
 
 if {$stage ni {floorplan placed} || ![file exists $def_file]} {
   result arguments 0 "expected floorplan|placed and an existing DEF, got '$stage' and '$def_file'"
@@ -56,6 +52,14 @@ if {[catch {read_def $def_file} message]} {
 }
 set block [ord::get_db_block]
 proc um {value} { ord::dbu_to_microns $value }
+
+# A spacing from the settings may come out one database unit short after rounding
+# to the DEF grid, so it is compared in database units with that much slack.
+proc least {microns {slack 1}} {
+  global block
+  expr {round($microns * [$block getDbUnitsPerMicron]) - $slack}
+}
+
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
@@ -87,44 +91,90 @@ if {$stage eq "floorplan"} {
 
 # MACROS AND KEEP-OUTS
 result bank_count [expr {[llength $macros] == 8}] "[llength $macros] instances of $bank_master"
+proc corners {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+proc overlaps {boxes x1 y1 x2 y2} {
+  set count 0
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$bx1 < $x2 && $bx2 > $x1 && $by1 < $y2 && $by2 > $y1} { incr count }
+  }
+  return $count
+}
+set rows [lmap row [$block getRows] { corners [$row getBBox] }]
+set cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} { lappend cells [corners [$inst getBBox]] }
+}
+
+# The pin edge is the west edge in N and FS, the east edge when mirrored.
+proc pins_east {inst} { expr {[$inst getOrient] in {MY R180}} }
+proc neighbour {inst side} {
+  global macros
+  set box [$inst getBBox]
+  set nearest {}
+  foreach other $macros {
+    set o [$other getBBox]
+    if {$other eq $inst || [$o yMin] >= [$box yMax] || [$o yMax] <= [$box yMin]} continue
+    if {$side eq "east"} {
+      if {[$o xMin] <= [$box xMin]} continue
+      set distance [expr {[$o xMin] - [$box xMax]}]
+    } else {
+      if {[$o xMin] >= [$box xMin]} continue
+      set distance [expr {[$box xMin] - [$o xMax]}]
+    }
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $other $distance] }
+  }
+  return $nearest
+}
+
+set halo [least $macro_halo]
+set channel [least $bank_channel]
+foreach inst $macros {
+  set name [$inst getName]
+  lassign [corners [$inst getBBox]] x1 y1 x2 y2
+  set ring [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+  set row_count [overlaps $rows {*}$ring]
+  set cell_count [overlaps $cells {*}$ring]
+  result keepout [expr {$row_count == 0 && $cell_count == 0}] \
+    "$name: $row_count rows and $cell_count cells within $macro_halo um"
+
+  set east [pins_east $inst]
+  set side [expr {$east ? "east" : "west"}]
+  set room [expr {$east ? [$core xMax] - $x2 : $x1 - [$core xMin]}]
+  set fault ""
+  if {$room < $channel} { set fault [format "with %.3f um of core" [um $room]] }
+  lassign [neighbour $inst $side] other distance
+  if {$other ne "" && [pins_east $other] == $east && $distance < 3 * $channel} {
+    set fault "facing the back of [$other getName]"
+  }
+  result orientation [expr {$fault eq ""}] \
+    "$name [$inst getOrient], pins $side [expr {$fault eq "" ? "face open channel or logic" : $fault}]"
+}
+
+# BANK SPACING
+# Bank origins are snapped in y to put their pins on the M4 tracks (pitch 0.048 um),
+# so the row inset is held to one site rather than one database unit.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set inset_least [least $bank_row_inset $site]
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
-  set x1 [expr {[um [$box xMin]] - $halo_least}]
-  set y1 [expr {[um [$box yMin]] - $halo_least}]
-  set x2 [expr {[um [$box xMax]] + $halo_least}]
-  set y2 [expr {[um [$box yMax]] + $halo_least}]
-  set intruders 0
-  foreach row [$block getRows] {
-    set r [$row getBBox]
-    if {[um [$r xMin]] < $x2 && [um [$r xMax]] > $x1 && [um [$r yMin]] < $y2 && [um [$r yMax]] > $y1} { incr intruders }
+  lassign [neighbour $inst east] other distance
+  if {$other eq ""} {
+    set band [expr {[$die xMax] - [$box xMax]}]
+    result east_band [expr {$band >= [least $bank_east_band]}] \
+      [format "%s: %.3f um to the east edge, at least %s" $name [um $band] $bank_east_band]
+  } elseif {[pins_east $inst] && ![pins_east $other]} {
+    result channel [expr {$distance >= $channel}] \
+      [format "%s to %s: %.3f um between pin edges, at least %s" $name [$other getName] [um $distance] $bank_channel]
+  } elseif {![pins_east $inst] && [pins_east $other]} {
+    result back_gap [expr {$distance >= [least $bank_back_gap]}] \
+      [format "%s to %s: %.3f um between back edges, at least %s" $name [$other getName] [um $distance] $bank_back_gap]
   }
-  result keepout [expr {$intruders == 0}] "$name: $intruders rows within $halo_least um"
 
-  # The pin edge is the west edge in N and FS, the east edge when mirrored.
-  set orientation [$inst getOrient]
-  set pins_east [expr {$orientation in {MY R180}}]
-  if {$pins_east} {
-    set front [list [um [$box xMax]] [expr {[um [$box xMax]] + $channel_least}]]
-  } else {
-    set front [list [expr {[um [$box xMin]] - $channel_least}] [um [$box xMin]]]
-  }
-  lassign $front f1 f2
-  set clear [expr {$f1 >= $core_margin_x && $f2 <= $die_width - $core_margin_x}]
-  set facing ""
-  foreach other $macros {
-    if {$other eq $inst} continue
-    set o [$other getBBox]
-    if {[um [$o yMin]] >= [um [$box yMax]] || [um [$o yMax]] <= [um [$box yMin]]} continue
-    if {[um [$o xMin]] < $f2 && [um [$o xMax]] > $f1} { set clear 0 }
-    set gap [expr {$pins_east ? [um [$o xMin]] - [um [$box xMax]] : [um [$box xMin]] - [um [$o xMax]]}]
-    if {$gap >= 0 && $gap < 3 * $channel_least} {
-      set other_east [expr {[$other getOrient] in {MY R180}}]
-      if {$other_east == $pins_east} { set facing "[$other getName] shows its back" }
-    }
-  }
-  result orientation [expr {$clear && $facing eq ""}] \
-    "$name $orientation, pins [expr {$pins_east ? "east" : "west"}] [expr {$facing eq "" ? "face open channel or logic" : $facing}]"
+  set inset [expr {min([$box yMin] - [$die yMin], [$die yMax] - [$box yMax])}]
+  result row_inset [expr {$inset >= $inset_least}] \
+    [format "%s: %.3f um to the nearer die edge, at least %s less a site" $name [um $inset] $bank_row_inset]
 }
 
 if {$stage eq "floorplan"} finish
@@ -142,12 +192,13 @@ proc pin_place {bterm} {
   return [list inside $x $y]
 }
 set half [expr {$die_width / 2.0}]
+set corner_span [expr {$core_margin_x + $clock_corner_span}]
 set rules [list \
   {ray_t* sum_t*} {$edge eq "west"} "west edge" \
   {brick_in_t*} {$edge eq "north" && $x < $half} "north edge, west half" \
   {brick_out_t*} {$edge eq "north" && $x > $half} "north edge, east half" \
-  {clk} {($edge eq "south" || $edge eq "west") && $x + $y < $corner_span} "southwest corner" \
-  {rst_n cfg_rst_n} {$edge eq "south" && $x < $die_width / 4.0} "south edge near the clock corner" \
+  {clk} {($edge eq "south" && $x <= $corner_span) || ($edge eq "west" && $y <= $corner_span)} "southwest corner" \
+  {rst_n cfg_rst_n} {$edge eq "south" && $x <= $reset_span} "south edge near the clock corner" \
   {cfg_clk cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*} {$edge eq "south" && $x < $half} "south edge, west part" \
   {scan_*} {$edge eq "south" && $x > $half} "south edge, east part" \
   {VDD VSS} {1} "supply"]

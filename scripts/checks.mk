@@ -27,7 +27,7 @@ check-scan: $(FINAL_STAGE)
 # NEGATIVE CASES
 # Each check must reject these inputs with FAIL and exit status 1.
 expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out" | tail -3; \
-  if [ $$status -ne 1 ] || ! echo "$$out" | grep -q "$(2)"; then echo "not rejected: $(1)"; exit 1; fi
+  if [ $$status -ne 1 ] || ! grep -q "$(2)" <<< "$$out"; then echo "not rejected: $(1)"; exit 1; fi
 
 check-negative:
 	@mkdir -p $(CHECKS_DIR)
