@@ -156,5 +156,6 @@ SIGNOFF_FLAGS ?=
 signoff: gds handoff layout-picture
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks check-clock-tree check-floorplan check-floorplan-negative check-toplevel check-toplevel-negative || status=1; \
+	$(MAKE) -k own-checks check-clock-tree check-floorplan check-floorplan-negative check-toplevel check-toplevel-negative \
+	  check-view-bounds check-view-bounds-negative || status=1; \
 	exit $$status

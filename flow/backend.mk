@@ -1,5 +1,6 @@
 HANDOFF_DIR ?= build/handoff
-HANDOFF_VIEWS := $(addprefix $(DESIGN),.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+HANDOFF_VIEWS := $(addprefix $(DESIGN),.gds .lef _ss.lib _ff.lib _ss_clocks.txt _ff_clocks.txt .v .spef _func.sdc _shift.sdc)
+HANDOFF_RAW_DIR := $(BUILD_DIR)/views_raw
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 BACKEND_SETUP := $(LAYOUT_FILES) flow/setup_corners.tcl
@@ -10,7 +11,7 @@ ROUTE_KEY := $(call stage_key,$(CTS_KEY),$(BACKEND_SETUP) flow/route.tcl flow/ba
 ECO_KEY := $(call stage_key,$(ROUTE_KEY),$(BACKEND_SETUP) flow/eco.tcl flow/bank_edges.tcl flow/hold_branches.tcl)
 FINISH_KEY := $(call stage_key,$(ECO_KEY),$(BACKEND_SETUP) flow/finish.tcl)
 GDS_KEY := $(call stage_key,$(FINISH_KEY),flow/gds.py)
-HANDOFF_KEY := $(call stage_key,$(GDS_KEY),$(BACKEND_SETUP) flow/handoff.tcl)
+HANDOFF_KEY := $(call stage_key,$(GDS_KEY),$(BACKEND_SETUP) flow/handoff.tcl flow/view_derate.py)
 PICTURE_KEY := $(call stage_key,$(FINISH_KEY),flow/settings.tcl flow/picture.tcl)
 $(call drop_stale,cts,$(BUILD_DIR)/4_cts.odb)
 $(call drop_stale,route,$(BUILD_DIR)/5_route.odb)
@@ -70,10 +71,12 @@ $(GDS_STAMP): | $(FINISH_STAMP)
 $(HANDOFF_STAMP): | $(GDS_STAMP)
 	rm -f $(BUILD_DIR)/stamps/handoff.*
 	rm -rf $(HANDOFF_DIR)
-	for corner in slow fast; do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
-	    $(call pnr_run,flow/handoff.tcl,$(BUILD_DIR)/8_handoff_$$corner.log) > /dev/null \
-	    || { tail -20 $(BUILD_DIR)/8_handoff_$$corner.log; exit 1; }; \
+	for corner in slow:ss fast:ff; do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RAW_DIR=$(HANDOFF_RAW_DIR) HANDOFF_CORNER=$${corner%:*} \
+	    $(call pnr_run,flow/handoff.tcl,$(BUILD_DIR)/8_handoff_$${corner%:*}.log) > /dev/null \
+	    || { tail -20 $(BUILD_DIR)/8_handoff_$${corner%:*}.log; exit 1; }; \
+	  python3 flow/view_derate.py $(HANDOFF_RAW_DIR)/$(DESIGN)_$${corner#*:}.lib sdc/derates.sdc \
+	    $(HANDOFF_DIR)/$(DESIGN)_$${corner#*:}.lib || exit 1; \
 	done
 	for mode in func shift; do \
 	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode \

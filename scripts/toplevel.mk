@@ -7,6 +7,7 @@ TOPLEVEL_DIR := $(BUILD_DIR)/toplevel
 toplevel_run = (mkdir -p $(3); status=0; \
   for corner in ss ff; do \
     TOPLEVEL_CORNER=$$corner TOPLEVEL_LEF=$(1) TOPLEVEL_LIB_SS=$(2) TOPLEVEL_LIB_FF=$(HANDOFF_DIR)/$(DESIGN)_ff.lib \
+    TOPLEVEL_CLOCKS_SS=$(HANDOFF_DIR)/$(DESIGN)_ss_clocks.txt TOPLEVEL_CLOCKS_FF=$(HANDOFF_DIR)/$(DESIGN)_ff_clocks.txt \
     TOPLEVEL_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v TOPLEVEL_DIR=$(3) \
       $(call pnr_run,scripts/toplevel_check.tcl,$(3)/$$corner.log) > /dev/null || status=1; \
     grep -E '^(FAIL|PASS|NOTE|Error|toplevel: .* (insertion|pins of))' $(3)/$$corner.log; \
@@ -16,7 +17,7 @@ toplevel_run = (mkdir -p $(3); status=0; \
 # $(call toplevel_reject,LEF,SS_VIEW,PATTERN): the check must fail with a line that matches PATTERN
 toplevel_reject = out=$$($(call toplevel_run,$(1),$(2),$(TOPLEVEL_DIR)/negative) 2>&1); status=$$?; \
   echo "$$out" | grep '^FAIL' | head -4; \
-  if [ $$status -eq 0 ] || ! echo "$$out" | grep -q '$(3)'; then echo "not rejected: $(3)"; exit 1; fi
+  if [ $$status -eq 0 ] || ! grep -q '$(3)' <<< "$$out"; then echo "not rejected: $(3)"; exit 1; fi
 
 .PHONY: check-toplevel check-toplevel-negative
 check-toplevel: handoff
@@ -24,7 +25,8 @@ check-toplevel: handoff
 	  status=$$?; test -s $(TOPLEVEL_DIR)/slack.txt && cat $(TOPLEVEL_DIR)/slack.txt; exit $$status
 
 # NEGATIVE CASES
-# A slow view without the setup arc of ray_tvalid, and an abstract with ray_tdata[0] moved to M2.
+# A slow view without the setup arc of ray_tvalid, an abstract with ray_tdata[0] moved to M2, and
+# one with clk as a signal pin.
 check-toplevel-negative: handoff
 	@mkdir -p $(TOPLEVEL_DIR)/negative
 	@python3 scripts/drop_arc.py $(HANDOFF_DIR)/$(DESIGN)_ss.lib ray_tvalid setup_rising \
@@ -33,4 +35,32 @@ check-toplevel-negative: handoff
 	@awk '/^  PIN ray_tdata\[0\]$$/ {pin = 1} pin {sub(/LAYER M[0-9]+/, "LAYER M2")} /^  END ray_tdata\[0\]$$/ {pin = 0} {print}' \
 	  $(HANDOFF_DIR)/$(DESIGN).lef > $(TOPLEVEL_DIR)/negative/$(DESIGN).lef
 	@$(call toplevel_reject,$(TOPLEVEL_DIR)/negative/$(DESIGN).lef,$(HANDOFF_DIR)/$(DESIGN)_ss.lib,^FAIL: ray_tdata\[0\]: on M2)
+	@awk '/^  PIN clk$$/ {pin = 1} pin {sub(/USE CLOCK/, "USE SIGNAL")} /^  END clk$$/ {pin = 0} {print}' \
+	  $(HANDOFF_DIR)/$(DESIGN).lef > $(TOPLEVEL_DIR)/negative/$(DESIGN).lef
+	@$(call toplevel_reject,$(TOPLEVEL_DIR)/negative/$(DESIGN).lef,$(HANDOFF_DIR)/$(DESIGN)_ss.lib,^FAIL: clk: USE SIGNAL)
 	@echo "PASS: every negative case was rejected"
+
+# VIEW BOUNDS
+# Each view against the block's own paths at its corner. The views as the timing-model writer
+# leaves them, before the derates are carried in, must fail.
+# $(call view_bounds_run,VIEW_DIR,OUT_DIR)
+view_bounds_run = (mkdir -p $(2); \
+  for corner in ss ff; do \
+    VIEW_BOUNDS_SIDE=block VIEW_BOUNDS_CORNER=$$corner VIEW_BOUNDS_OUT=$(2)/block_$$corner.txt \
+      $(call pnr_run,scripts/view_bounds.tcl,$(2)/block_$$corner.log) > /dev/null || exit 1; \
+    VIEW_BOUNDS_SIDE=view VIEW_BOUNDS_CORNER=$$corner VIEW_BOUNDS_OUT=$(2)/view_$$corner.txt \
+    VIEW_BOUNDS_LEF=$(HANDOFF_DIR)/$(DESIGN).lef VIEW_BOUNDS_LIB=$(1)/$(DESIGN)_$$corner.lib \
+      $(call pnr_run,scripts/view_bounds.tcl,$(2)/view_$$corner.log) > /dev/null || exit 1; \
+  done; \
+  python3 scripts/view_bounds.py $(2) $(2)/table.rst)
+
+.PHONY: check-view-bounds check-view-bounds-negative
+check-view-bounds: handoff
+	@$(call view_bounds_run,$(HANDOFF_DIR),$(TOPLEVEL_DIR)/view_bounds)
+
+check-view-bounds-negative: handoff
+	@out=$$($(call view_bounds_run,$(HANDOFF_RAW_DIR),$(TOPLEVEL_DIR)/view_bounds_raw) 2>&1); status=$$?; \
+	  echo "$$out" | grep -E '^FAIL: (ray_tready|tree clk)' | head -4; echo "$$out" | tail -1; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL: ray_tready: late arc at SS' <<< "$$out"; then \
+	    echo "not rejected: the writer's own views"; exit 1; fi; \
+	  echo "PASS: the writer's own views were rejected"

@@ -29,9 +29,14 @@ if {![info exists ::env($view_variable)]} {
   stop "$view_variable is not set"
 }
 set view $::env($view_variable)
+set reference_variable TOPLEVEL_CLOCKS_$corner_name
+if {![info exists ::env($reference_variable)]} {
+  stop "$reference_variable is not set"
+}
+set reference_path $::env($reference_variable)
 set lef $::env(TOPLEVEL_LEF)
 set out_dir $::env(TOPLEVEL_DIR)
-foreach path [list $lef $::env(TOPLEVEL_NETLIST) $view sdc/clocks.sdc sdc/ports.sdc flow/settings.tcl flow/pins.tcl] {
+foreach path [list $lef $::env(TOPLEVEL_NETLIST) $view $reference_path sdc/clocks.sdc sdc/ports.sdc flow/settings.tcl flow/pins.tcl] {
   if {![file isfile $path] || [file size $path] == 0} {
     stop "$path is missing or empty"
   }
@@ -39,58 +44,27 @@ foreach path [list $lef $::env(TOPLEVEL_NETLIST) $view sdc/clocks.sdc sdc/ports.
 file mkdir $out_dir
 file delete $out_dir/$corner.result $out_dir/slack.txt
 
-# SPECIFICATION
-set compute_period 943.0
-set config_period 4000.0
-
-# INTERFACES
-# Outside delays of the specification, counted from the mean clock arrival at the block's
-# registers. The first interface that names or matches a port takes it. A reset has no outside
-# delay but the block's maximum-delay bound of one compute period.
-set interfaces [list \
-  descriptors {ray_t*} clk 375.0 \
-  sums {sum_t*} clk 375.0 \
-  "brick load" {brick_in_t*} clk 470.0 \
-  "brick unload" {brick_out_t*} clk 470.0 \
-  "register port" {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*} cfg_clk 1800.0 \
-  "scan chain 15" {scan_in[15] scan_out[15]} cfg_clk [expr {0.3 * $config_period}] \
-  "scan chains 0 to 14" {scan_in* scan_out*} clk [expr {0.3 * $compute_period}] \
-  "compute reset" {rst_n} clk reset \
-  "configuration reset" {cfg_rst_n} cfg_clk reset]
-
-# PORTS WITHOUT A CHECK
-# port, check left out and reason
-set unchecked {
-  clk           {all  "compute clock, whose insertion delay is read from the view"}
-  cfg_clk       {all  "configuration clock, whose insertion delay is read from the view"}
-  rst_n         {hold "asynchronous at the pin and synchronized inside, so the block bounds its delay and checks no hold"}
-  cfg_rst_n     {hold "asynchronous at the pin and synchronized inside, so the block bounds its delay and checks no hold"}
-  scan_en       {all  "held at 0 by case analysis in the functional mode that the views are written in"}
-  cfg_addr[0]   {all  "the register port ignores the byte offset, so the pin drives nothing"}
-  cfg_addr[1]   {all  "the register port ignores the byte offset, so the pin drives nothing"}
-  ray_tdata[95] {all  "reserved descriptor bit, ignored, so the pin drives nothing"}
-}
-
-proc skipped {name} {
-  global unchecked
-  if {![dict exists $unchecked $name]} {
-    return ""
-  }
-  lindex [dict get $unchecked $name] 0
-}
+source scripts/toplevel_common.tcl
 
 # VIEWS
+# The pins' USE is taken before the Liberty view is read, which marks its clock pins as clocks.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 if {[catch {
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   read_lef $lef
-  read_liberty $view
 } message]} {
   stop "reading the views: $message"
 }
 set master [[ord::get_db] findMaster projector]
 if {$master eq "" || $master eq "NULL"} {
   stop "$lef has no macro projector"
+}
+set lef_use {}
+foreach mterm [$master getMTerms] {
+  dict set lef_use [$mterm getName] [$mterm getSigType]
+}
+if {[catch {read_liberty $view} message]} {
+  stop "reading the views: $message"
 }
 set lib_pins {}
 foreach lib_pin [get_lib_pins -quiet */projector/*] {
@@ -122,18 +96,7 @@ if {![dict size $pins]} {
   stop "$lef has no signal pin"
 }
 set wrapper_path $out_dir/toplevel_$corner.v
-set wrapper [open $wrapper_path w]
-puts $wrapper "module toplevel ([join [dict keys $directions] {, }]);"
-dict for {base bits} $indices {
-  set range ""
-  if {[lindex $bits 0] ne ""} {
-    set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
-  }
-  puts $wrapper "  [dict get $directions $base] $range$base;"
-}
-puts $wrapper "  projector u_projector ([join [lmap base [dict keys $directions] {string cat . $base ( $base )}] {, }]);"
-puts $wrapper "endmodule"
-close $wrapper
+write_wrapper $wrapper_path $directions $indices
 if {[catch {
   read_verilog $wrapper_path
   link_design toplevel
@@ -248,14 +211,31 @@ if {$corner eq "ss"} {
     }
   }
   puts "toplevel: [dict size $pins] pins of the LEF checked against the netlist and the regions of flow/pins.tcl"
+
+  # A top-level clock tree and the router's clock rules key on USE CLOCK.
+  set clocks_sdc [open sdc/clocks.sdc]
+  set clock_ports [regexp -all -inline {create_clock [^\n]*\[get_ports (\w+)\]} [read $clocks_sdc]]
+  close $clocks_sdc
+  if {![llength $clock_ports]} {
+    stop "sdc/clocks.sdc creates no clock on a port"
+  }
+  foreach {- name} $clock_ports {
+    if {![dict exists $pins $name]} {
+      fail "$name: a clock of sdc/clocks.sdc but not a pin of the LEF"
+    } elseif {[set use [dict get $lef_use $name]] ne "CLOCK"} {
+      fail "$name: USE $use in the LEF, where a clock pin must be USE CLOCK"
+    }
+  }
 }
 
 # INSERTION DELAY
-# The view's arcs start at the block's clock pins, so the neighbours' registers get a virtual
-# clock whose source latency is the block's mean insertion delay, taken midway between the view's
-# earliest and latest clock tree paths. The block's clocks stay propagated, because with ideal
-# clocks the layout tool takes the tree delay out of the arcs, the earliest for setup and the
-# latest for hold.
+# The view's arcs start at the block's clock pins. The neighbours' registers get a virtual clock
+# whose source latency is the block's reference arrival, late and early, so that the budgets
+# count from the same point as in the block's own constraints. The block's clocks stay
+# propagated, because with ideal clocks the layout tool takes the tree delay out of the arcs.
+if {[catch {set reference [read_clock_reference $reference_path]} message]} {
+  stop $message
+}
 set library [open $view]
 set text [read $library]
 close $library
@@ -273,21 +253,23 @@ foreach clock {clk cfg_clk} {
     }
     lappend bounds $value
   }
-  dict set insertion $clock [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0}]
-  puts [format "toplevel: %s insertion at %s %.1f ps, between %.1f and %.1f ps" \
-    $clock $corner_name [dict get $insertion $clock] {*}$bounds]
+  if {![dict exists $reference $clock]} {
+    stop "[file tail $reference_path] gives no reference arrival for $clock"
+  }
+  dict with reference $clock {
+    if {$early < [lindex $bounds 0] || $late > [lindex $bounds 1]} {
+      fail [format "%s: reference arrival %.1f to %.1f ps lies outside the view's clock tree paths, %.1f to %.1f ps" \
+        $clock $early $late {*}$bounds]
+    }
+    puts [format "toplevel: %s at %s from %.1f ps late and %.1f ps early, within the view's tree of %.1f to %.1f ps" \
+      $clock $corner_name $late $early {*}$bounds]
+  }
+  dict set insertion $clock [lindex $bounds 1]
 }
 unset text
 
 # CLOCKS
-set uncertainty {}
-set clocks_sdc [open sdc/clocks.sdc]
-foreach line [split [read $clocks_sdc] "\n"] {
-  if {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) \[get_clocks (\w+)\]} $line -> check value clock]} {
-    dict set uncertainty $clock $check $value
-  }
-}
-close $clocks_sdc
+set uncertainty [clock_uncertainty]
 create_clock -name clk -period $compute_period [get_ports clk]
 create_clock -name cfg_clk -period $config_period [get_ports cfg_clk]
 create_clock -name clk_outside -period $compute_period
@@ -300,7 +282,8 @@ foreach clock {clk cfg_clk} {
     }
     set_clock_uncertainty -$check [dict get $uncertainty $clock $check] [get_clocks [list $clock ${clock}_outside]]
   }
-  set_clock_latency -source [dict get $insertion $clock] [get_clocks ${clock}_outside]
+  set_clock_latency -source -late [dict get $reference $clock late] [get_clocks ${clock}_outside]
+  set_clock_latency -source -early [dict get $reference $clock early] [get_clocks ${clock}_outside]
 }
 set_clock_groups -asynchronous -group {clk clk_outside} -group {cfg_clk cfg_clk_outside}
 
@@ -347,7 +330,8 @@ foreach {interface patterns clock delay} $interfaces {
     }
   }
   if {$delay eq "reset"} {
-    # The view's setup arc includes the insertion delay, which the block's bound leaves out.
+    # The view's setup arc takes off the capturing register's clock arrival, which the block's
+    # bound leaves out, so the latest arrival of the tree is taken off the bound.
     set_max_delay -ignore_clock_latency [expr {$compute_period - [dict get $insertion $clock]}] -from [get_ports $inputs]
     set_false_path -hold -from [get_ports $inputs]
     continue
@@ -435,7 +419,7 @@ if {$corner eq "ff"} {
     set ss_insertion ""
   }
   if {$ss_insertion ne "" && [dict get $insertion clk] >= $ss_insertion} {
-    fail [format "the FF view's clk insertion of %.1f ps is not below the SS view's %.1f ps" \
+    fail [format "the FF view's latest clk arrival of %.1f ps is not below the SS view's %.1f ps" \
       [dict get $insertion clk] $ss_insertion]
   }
   proc slack_text {worst interface check} {

@@ -65,3 +65,11 @@ built = "build/handoff/projector_ss.lib"
 [[rebuilt]]
 committed = "handoff/projector_ff.lib"
 built = "build/handoff/projector_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/projector_ss_clocks.txt"
+built = "build/handoff/projector_ss_clocks.txt"
+
+[[rebuilt]]
+committed = "handoff/projector_ff_clocks.txt"
+built = "build/handoff/projector_ff_clocks.txt"
