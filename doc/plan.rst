@@ -172,8 +172,9 @@ Each lane issues at most one step per cycle. A step passes nine stages.
        fractions, in-brick tests, four weights, bank addresses and half
        selects
    * - A0
-     - addresses and enables registered beside the banks, hazard compares,
-       forward selection, stall decision
+     - addresses and enables registered for the banks, hazard compares,
+       forward selection, stall decision (where they lie in the layout is
+       under Timing budgets)
    * - R
      - SRAM read
    * - D
@@ -638,8 +639,11 @@ Positions are measured from the southwest corner.
      -
 
 In the final DEF of commit 83461c7 every pin lies in
-its region, with ``clk`` at 7.98 um. The stall control sits on the centre
-line between the lanes, so the stall reaches both lanes with equal wire.
+its region, with ``clk`` at 7.98 um. The floorplan meant the stall control
+to sit on the centre line between the lanes, so that the stall reaches both
+lanes with equal wire. In the layout of release 1.0 the OR gate that joins
+the two lanes' compares lies 19 um south of it, at (61.4, 39.8) um (run
+record Bank registers).
 
 Clock tree
 ~~~~~~~~~~
@@ -799,13 +803,30 @@ At the slow corner (SS, 0.63 V, 100 C) the budget of one stage is:
 
 The flop and gate figures are those of the LVT library at the slow corner for
 moderate slews and loads. An ordinary stage therefore has about 700 ps of
-logic and wire. The stall path starts at the A0 address registers and the W
-registers beside the banks and ends at the enables of all frozen clock gates
-and bank enable in both lanes, the farthest at the west end. It has about
-620 ps. The compares and the OR tree sit beside the A0 and W registers, and
-each clock gate sits at its register group, so most of that time is wire to
-the gates. The tightest loops are the stall and the U stage (32-bit add,
-saturation and forward mux).
+logic and wire. The stall path starts at the A0 and W registers of every bank
+and ends at the enables of all frozen clock gates and the bank read enables in
+both lanes. It has about 620 ps. The tightest loops are the stall and the U
+stage (32-bit add, saturation and forward mux).
+
+The flow holds neither the A0 and W registers nor the compares beside the
+banks, and in the layout of release 1.0 most of them lie west of the bank
+rows (run record Bank registers). All 88 A0 registers lie outside the rows,
+87 of them to the west, 18 to 90 um from their bank's pins on average. Of the
+592 W registers 342 lie west of the rows, and those of three banks lie 60 to
+93 um from their pins. Each bank's compares sit beside its registers, and the
+OR tree and the enable logic lie at x 58 to 73 um, up to 22 um west of the
+rows.
+
+The bank paths have room for this. From the A0 and W registers to the
+macro's address, data and mask pins the worst paths take 260 to 459 ps, with
+at least 365 ps of slack. The stall paths take 587 to 639 ps, about the
+budget, and meet with 85 to 135 ps. Their nets cover 84 to 165 um but add
+only 14 to 25 ps between pins, so most of the time is in the cells of the
+compares, the OR tree and the enables, and part of that is the load of those
+nets. The tightest paths of the bank units are the U-stage loop into the W
+data registers (50 to 90 ps), so W can move toward the banks only together
+with that loop. Holding the A0 and W registers and the compares beside the
+banks is left to the next layout job.
 
 The SRAM view is typical only (218 ps clock to output, 50 ps setup), and we
 derate it by 10% (240 ps and 55 ps). The R stage then leaves about 550 ps

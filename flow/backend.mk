@@ -29,7 +29,7 @@ HANDOFF_STAMP := $(BUILD_DIR)/stamps/handoff.$(HANDOFF_KEY)
 PICTURE_STAMP := $(BUILD_DIR)/stamps/picture.$(PICTURE_KEY)
 ECO_STAMP := $(BUILD_DIR)/stamps/eco.$(ECO_KEY)
 
-.PHONY: cts route finish gds handoff layout-picture eco check-clock-tree hold-cells
+.PHONY: cts route finish gds handoff layout-picture eco check-clock-tree hold-cells bank-registers
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 finish: $(FINISH_STAMP)
@@ -113,3 +113,10 @@ hold-cells: $(FINISH_STAMP)
 	  $(call pnr_run,scripts/hold_cells.tcl,$(BUILD_DIR)/hold_cells.log) > /dev/null \
 	  || (tail -20 $(BUILD_DIR)/hold_cells.log; exit 1)
 	head -12 $(REPORTS_DIR)/6_final_hold_cells.rpt
+
+# BANK REGISTERS
+# Places and worst setup paths of each bank's A0 and W registers at the slow corner.
+bank-registers: $(FINISH_STAMP)
+	$(call pnr_run,scripts/bank_registers.tcl,$(BUILD_DIR)/bank_registers.log) > $(REPORTS_DIR)/6_final_bank_registers.rpt \
+	  || (tail -20 $(BUILD_DIR)/bank_registers.log; exit 1)
+	sed -n '/^register positions/,/^$$/p; /^worst setup/,/^$$/p' $(REPORTS_DIR)/6_final_bank_registers.rpt

@@ -2,9 +2,10 @@ Stall path on the routed layout
 ===============================
 
 The stall is the one signal that has to cross the whole block within a
-cycle: it is decided from the distance-six compares beside the banks at the
-east end and reaches every frozen stage's clock gate, the context gates at
-the west end included. We timed it on the final database of each layout, at
+cycle: it is decided from the distance-six compares of the banks and reaches
+every frozen stage's clock gate in both lanes. In the layout of release 1.0
+the compares lie west of the bank rows, and the worst stall path of every
+bank ends at the same context gate at x 120 um (run record Bank registers). We timed it on the final database of each layout, at
 the slow corner with its extracted parasitics (``scripts/stall_path.tcl``, run by the layout tool
 with ``RESULTS_DIR=build/projector``), over the 154 clock-gate enables in the
 lanes.
@@ -35,7 +36,7 @@ A0 address and has no hold cell on it::
 
 From the clock pin of the compare register to the gate's enable the path
 takes 639 ps, against the plan's budget of about 620 ps for logic and wire.
-It meets with 85 ps to spare because the gates at the west end are clocked
+It meets with 85 ps to spare because the context gate is clocked
 later than the bank registers and the gate's own setup is counted in the
 required time. Of the 3,161 hold cells of this layout, 4 sit on paths with
 less than 100 ps of setup slack (the worst 75.4 ps), none of them on the
