@@ -5,7 +5,8 @@ usage: view_bounds.py DIR TABLE
 DIR holds block_ss.txt, view_ss.txt, block_ff.txt and view_ff.txt from scripts/view_bounds.tcl.
 A late arc must be at least, and an early arc at most, the block's path. For an input both arcs
 are requirements (setup and hold), which the view must hold at least as high as the block.
-TABLE receives the list-table of the smallest margin of each interface.
+TABLE receives the list-table of the smallest margin of each interface's inputs and outputs,
+with the port and its view and block values.
 """
 import sys
 
@@ -36,7 +37,7 @@ def read_side(path):
         except ValueError:
             print(f"FAIL view bounds: {path}: cannot read '{line}'")
             sys.exit(1)
-        interface = " ".join(fields[3:-2]) if kind == "port" else f"{name} tree"
+        interface = f"{' '.join(fields[3:-2])}, {direction}s" if kind == "port" else f"{name} tree"
         rows[name if kind == "port" else f"tree {name}"] = (direction, interface, values)
     if not rows:
         print(f"FAIL view bounds: {path} is empty")
@@ -84,7 +85,7 @@ def main():
     columns = [(corner, side) for corner in CORNERS for side in ("late", "early")]
     lines = [".. list-table::", "   :header-rows: 1", "", "   * - Interface"]
     lines += [f"     - {side.capitalize()}, {corner.upper()} (ps)" for corner, side in columns]
-    for interface in order:
+    for interface in sorted(order):
         lines.append(f"   * - {interface}")
         for corner, side in columns:
             if (interface, corner, side) not in worst:
