@@ -1,5 +1,5 @@
 # SPECIFICATION
-set compute_period 943.0
+set compute_period 833.0
 set config_period 4000.0
 
 # INTERFACES

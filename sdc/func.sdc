@@ -1,4 +1,4 @@
-set compute_period 943.0
+set compute_period 833.0
 set config_period 4000.0
 set sdc_dir [file dirname [info script]]
 

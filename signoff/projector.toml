@@ -54,6 +54,13 @@ reason = "address, write data and read data are held while the request or acknow
 [power]
 mode = "func"
 
+# SPEED GRADE
+# The locked limit bounds the compute clock at 943 ps. This grade runs at 833 ps, so a period
+# set any slower must fail rather than pass.
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 [[rebuilt]]
 committed = "handoff/projector.lef"
 built = "build/handoff/projector.lef"

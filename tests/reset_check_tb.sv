@@ -2,7 +2,7 @@
 // Four-state check that no control output of the engine is unknown after each reset.
 module reset_check_tb;
 
-  localparam real CLK_PERIOD_NS = 0.943;
+  localparam real CLK_PERIOD_NS = 0.833;
   localparam real CFG_PERIOD_NS = 4.0;
   localparam int RESET_CFG_CYCLES = 10;
   localparam int SETTLE_CYCLES = 20;
