@@ -133,3 +133,11 @@ The records beside this file give the cause and the fix.
      - cleared by detailed route
      - 0 router, 0 deck
      - 17,563 um2, 62.4%
+   * - release 1.0.1, clean checkout of 64cbd5a (Whole sign-off runs)
+     - sign-off with the release bars, SIGNOFF PASS, same DEF as 1.0
+     - +53.1 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - cleared by detailed route
+     - 0 router, 0 deck
+     - 17,563 um2, 62.4%

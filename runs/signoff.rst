@@ -162,3 +162,24 @@ Not judged here: antenna rules (the kit has none), and the bank macros,
 which have a typical-only timing view and no layout, so every path and power
 figure that touches them is an estimate. The DRC deck ran on 36 of the die's
 180 windows.
+
+Release 1.0.1 run
+-----------------
+
+The same command ran on a fresh clone of commit 64cbd5a (tag ``v1.0.1``),
+beside the project, with an empty build folder and an empty home folder, in
+31 minutes. It rebuilt the layout from the RTL, and the final DEF equals
+that of release 1.0 byte for byte (sha256 b36b2f52...5a89). The new hand-off
+views were rebuilt and matched the committed ones::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 4 s
+    PASS  slack        36 of 36 items passed, 422 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS projector: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own checks passed after it, with the floorplan check's
+negative cases, the top-level read counted from the clock files with its
+three negative cases, and the view bounds with the writer's own views
+rejected.
