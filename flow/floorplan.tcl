@@ -6,8 +6,8 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 
 # DIE SIZE
-# The core holds the netlist's cells and the banks at the starting utilization,
-# and the die keeps the aspect ratio around the core margins.
+# The chip gives the block a fixed slot, which release 1.0 sized for its netlist at the
+# starting utilization. The floorplan check judges how this netlist fills it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -19,20 +19,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set linear [expr {2.0 * $core_margin_x + 2.0 * $die_aspect * $core_margin_y}]
-set constant [expr {4.0 * $core_margin_x * $core_margin_y - $core_area}]
-set height [expr {($linear + sqrt($linear * $linear - 4.0 * $die_aspect * $constant)) / (2.0 * $die_aspect)}]
-
-set site_width 0.054
-set row_height 0.270
-set rows [expr {round(($height - 2.0 * $core_margin_y) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $core_margin_y}]
-set sites [expr {round(($die_aspect * $die_height - 2.0 * $core_margin_x) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2.0 * $core_margin_x}]
-puts [format "floorplan: cells %.1f um2, banks %.1f um2, die %.3f x %.3f um" $cell_area $macro_area $die_width $die_height]
+set core_area [expr {($die_width - 2.0 * $core_margin_x) * ($die_height - 2.0 * $core_margin_y)}]
+puts [format "floorplan: cells %.1f um2, banks %.1f um2, die %.3f x %.3f um, %.2f%% of the core" \
+  $cell_area $macro_area $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_
 swap_scan_flops
 
 # FIRST PLACEMENT
+source flow/regions.tcl
 global_placement -skip_io -density $place_density
 
 # SCAN STITCH
@@ -31,7 +32,9 @@ repair_design
 
 # A few weak adder cells drive placed wires that synthesis did not foresee,
 # so setup is repaired once here rather than left to the clock tree stage.
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+# The margin is what the 1.0 layout's paths lost, at the median, from here
+# to the routed database.
+repair_timing -setup -setup_margin $place_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
 check_placement
 check_power_grid -net VDD

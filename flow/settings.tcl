@@ -5,6 +5,8 @@ set thread_count 4
 # FLOORPLAN
 set die_aspect 1.25               ;# width over height
 set core_utilization 0.52
+set die_width 148.176             ;# the chip's slot, sized for 1.0 at 52%
+set die_height 118.530
 set core_margin_x 2.052           ;# 38 sites
 set core_margin_y 2.160           ;# 8 rows
 set site_name asap7sc7p5t
@@ -16,6 +18,10 @@ set bank_back_gap 4.0             ;# between the back edges of two pairs
 set macro_halo 2.0                ;# keep-out ring around each macro
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 24.0
+
+# PLACEMENT REGIONS
+set brick_control_span 10.0       ;# either side of the middle of the north edge
+set brick_control_depth 5.4       ;# 20 rows
 
 # PINS
 set pin_layer_horizontal M4
@@ -49,6 +55,7 @@ set power_layers {M8 M9}
 
 # PLACEMENT
 set place_density 0.62
+set place_setup_margin 35.0
 set scan_chains 16
 set config_chain 15               ;# the chain that holds the cfg_clk flops
 set scan_band_height 4.32         ;# 16 rows, for stitching by location
