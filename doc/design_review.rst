@@ -13,7 +13,9 @@ data, a hang or a missed target, medium a fault with a narrower reach, and
 low a wrong figure or definition.
 
 Findings O, L and B come from the review of the architecture. Findings P1 to
-P6 come from the review of the plan.
+P6 come from the review of the plan. Findings S1 to S5 come from the review
+of the definition of the 1.2 GHz speed grade (833 ps), which hunted faults
+against the budgets and at the limits.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +207,52 @@ P6 come from the review of the plan.
      - The cycle model covers both lanes with the shared stall and the
        common input, and the 1.5 target applies to the combined figure.
      - run record Cycle model
+   * - S1
+     - A register added in R or D makes read-to-writeback seven cycles
+       against the six that the requirements fix, and with two contexts a
+       write then meets the other context's read instead of its own step
+       three planes on. Splitting U makes the back-to-back loop two cycles.
+     - high
+     - New stages may go only ahead of the read at the end of A0, and between
+       the read and the write work may only move within the six stages. The
+       833 ps grade closed without any change to the RTL, so both loops are
+       those of 1.0.
+     - ``hazards`` and ``workload`` runs of the testbench and the cycle
+       model's check, on the RTL of the 833 ps grade
+   * - S2
+     - The locked clock limit is a ceiling of 943 ps and the sign-off's target
+       comes from ``design.json``, so a grade that closes only at 870 ps with
+       its constraints and target set there would pass.
+     - high
+     - The sign-off configuration holds a goal on ``period_ns`` of at most
+       0.833.
+     - sign-off ``goals``
+   * - S3
+     - The release bars allow nothing open, so a listed miss of 833 ps gives
+       SIGNOFF FAIL rather than OPEN with the release bars.
+     - high
+     - With a listed miss, the grade is done when ``make signoff`` without the
+       release bars gives SIGNOFF OPEN with only those rows and the README
+       says that it is not signed off at 833 ps.
+     - the clean-checkout run that the README names for the grade
+   * - S4
+     - The die is fixed by the chip and 1.0 started at 52.66%, so about 3%
+       more synthesized cell area leaves the floorplan check's band of 52%
+       plus or minus 2 and fails CI.
+     - medium
+     - The outline and the starting utilization both stand. The floorplan
+       takes the 1.0 outline from the flow's settings, and growth beyond the
+       band is a listed miss with its figure, never a larger outline or a
+       wider band.
+     - floorplan check in CI, sign-off ``goals``
+   * - S5
+     - With absolute budgets every port path loses 110 ps. On the 1.0 views
+       sums came to about -17 ps and the brick streams to -7 and -4 ps,
+       worse by the views' optimism.
+     - medium
+     - The brick port's handshake and count registers and the reset
+       synchronizer that gates two of its outputs are held in a region at
+       the middle of the north edge, and the port figures are taken from the
+       block's own timing.
+     - sign-off ``slack`` on the ports, the top-level read of the 833 ps
+       views

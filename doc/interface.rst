@@ -22,7 +22,7 @@ Ports
    * - ``clk``
      - in
      -
-     - compute clock, 943 ps
+     - compute clock, 943 ps (833 ps in the 1.2 GHz grade)
    * - ``rst_n``
      - in
      -

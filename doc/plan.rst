@@ -10,7 +10,8 @@ value back into the same voxels with the same weights, so the backprojector
 is the exact transpose of the projector up to the rounding of each product.
 Two lanes, each with a stepper, four multipliers and an adder tree, run in
 lockstep at one step per lane per cycle. The block is hardened flat on ASAP7
-as ``projector`` at 943 ps, with about 50,000 cells.
+as ``projector`` at 943 ps, with about 50,000 cells. The 1.2 GHz grade runs
+the same RTL at 833 ps in the same outline.
 
 This plan and the interface specification are what the RTL and the
 testbench are written from. The ports, the descriptor and sum formats, the
@@ -318,7 +319,8 @@ Pops only add room, so ``sum_tready`` does not enter the bound.
 Clocks, resets and test
 -----------------------
 
-``clk`` (943 ps) runs the engine, the streams and the register file.
+``clk`` (943 ps, or 833 ps in the 1.2 GHz grade) runs the engine, the
+streams and the register file.
 ``cfg_clk`` (4 ns) runs only the pin side of the register port. The clocks
 are asynchronous. The request and the acknowledge cross through ``sync_2ff``,
 and the address, direction and data are bundled, held stable while the
@@ -470,9 +472,12 @@ Die size
      - about 140 by 112 um
      - 148.176 by 118.530 um
 
-The floorplan script takes the cell area from the synthesized netlist and
-keeps the ratio and the utilization, so the estimates were only the starting
-point. The final column comes from the sign-off run named in the README.
+The floorplan script took the cell area from the synthesized netlist and
+kept the ratio and the utilization, so the estimates were only the starting
+point. The final column comes from the sign-off run of release 1.0. The chip
+then fixed this outline as the block's slot, and the flow's settings now give
+it directly. The 833 ps grade's netlist (38,900 cells) starts at 52.86% in
+it and places 48,853 cells (run record Closure at 833 ps).
 
 The first layouts to sign off placed about 51,300 cells against this
 estimate, 8,027 of them hold cells. Once the scan chains were stitched again
@@ -771,42 +776,61 @@ At the slow corner (SS, 0.63 V, 100 C) the budget of one stage is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 15 15 15
 
    * - Item (ps)
-     - Ordinary stage
-     - Stall path
+     - Ordinary stage, 943
+     - Stall path, 943
+     - Ordinary stage, 833
+     - Stall path, 833
    * - clock period
      - 943
      - 943
+     - 833
+     - 833
    * - setup uncertainty
+     - -28
+     - -28
      - -28
      - -28
    * - clock to output of the launching flop
      - -75
      - -75
+     - -75
+     - -75
    * - setup of the flop, or of the clock gate's enable
+     - -15
+     - -50
      - -15
      - -50
    * - skew between tree branches, with the clock derate
      - -80
      - -80
+     - -80
+     - -80
    * - clock at the gate ahead of its registers
+     -
+     - -55
      -
      - -55
    * - left for logic and wire before derate
      - 745
      - 655
+     - 635
+     - 545
    * - after the 5% late derate
      - about 710
      - about 620
+     - about 605
+     - about 520
 
 The flop and gate figures are those of the LVT library at the slow corner for
 moderate slews and loads. An ordinary stage therefore has about 700 ps of
-logic and wire. The stall path starts at the A0 and W registers of every bank
-and ends at the enables of all frozen clock gates and the bank read enables in
-both lanes. It has about 620 ps. The tightest loops are the stall and the U
-stage (32-bit add, saturation and forward mux).
+logic and wire at 943 ps and about 600 ps at 833 ps. The stall path starts at
+the A0 and W registers of every bank and ends at the enables of all frozen
+clock gates and the bank read enables in both lanes. It has about 620 ps, or
+about 520 ps at 833 ps. The tightest loops are the stall and the U stage
+(32-bit add, saturation and forward mux).
 
 The flow holds neither the A0 and W registers nor the compares beside the
 banks, and in the layout of release 1.0 most of them lie west of the bank

@@ -141,3 +141,20 @@ The records beside this file give the cause and the fix.
      - cleared by detailed route
      - 0 router, 0 deck
      - 17,563 um2, 62.4%
+   * - trial of the 1.0 RTL at 833 ps (Trial of the 1.0 RTL at 833 ps)
+     - placement
+     - +8.6 (-59.5 projected)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 148.500 by 118.800 um, 52.62%
+   * - 833 ps, fixed outline, brick control region, placement margin
+       (Closure at 833 ps)
+     - sign-off, SIGNOFF PASS
+     - +20.5 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 2,957, cleared by detailed route
+     - 0 router, 0 deck
+     - 17,563 um2, 63.6%

@@ -273,6 +273,38 @@ layout itself. Near the mean, registers differ by up to about 4 ps in late
 or early arrival for the same midpoint, so the check counts from the same
 reference only to that extent.
 
+The views of the 833 ps grade
+-----------------------------
+
+The same checks ran on the views of the 833 ps layout (run record Closure
+at 833 ps), with the top-level read at 833 ps and 4 ns. Both passed, the
+bounds with a smallest margin of 0.69 ps and the writer's own views again
+rejected (1,536 arcs)::
+
+    PASS view bounds: 68 interface arcs at SS and FF bound the block, the smallest by 0.69 ps
+    PASS toplevel: 562 ports timed at SS, 8 listed without a check
+    PASS toplevel: 562 ports timed at FF, 8 listed without a check
+
+    ===================  ============================================================================  =======  =============  ============  ============
+    Interface            Ports                                                                         Clock    Setup SS (ps)  Hold SS (ps)  Hold FF (ps)
+    ===================  ============================================================================  =======  =============  ============  ============
+    descriptors          ray_tdata[127:96], ray_tdata[94:0], ray_tready, ray_tvalid                    clk      81.0           13.4          13.4
+    sums                 sum_tdata[63:0], sum_tready, sum_tvalid                                       clk      52.3           63.4          26.1
+    brick load           brick_in_tdata[127:0], brick_in_tlast, brick_in_tready, brick_in_tvalid       clk      81.2           29.4          13.0
+    brick unload         brick_out_tdata[127:0], brick_out_tlast, brick_out_tready, brick_out_tvalid   clk      42.6           36.5          21.0
+    register port        cfg_ack, cfg_addr[5:2], cfg_rdata[31:0], cfg_req, cfg_wdata[31:0], cfg_write  cfg_clk  1927.7         31.3          9.8
+    scan chain 15        scan_in[15], scan_out[15]                                                     cfg_clk  2619.1         34.7          12.5
+    scan chains 0 to 14  scan_in[14:0], scan_out[14:0]                                                 clk      216.2          19.9          6.5
+    compute reset        rst_n                                                                         clk      655.0          none          none
+    configuration reset  cfg_rst_n                                                                     cfg_clk  768.4          none          none
+    ===================  ============================================================================  =======  =============  ============  ============
+
+The ports keep their absolute budgets, so each port path has 110 ps less
+than at 943 ps. The setup figures fell by 11 to 46 ps only, because the
+repair at 833 ps worked on these paths too, and brick load rose by 30.8 ps
+(50.4 to 81.2 ps), since its handshake registers now sit by the north pins.
+The integration notes give both tables of this grade.
+
 Clock pins
 ----------
 
