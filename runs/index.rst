@@ -158,3 +158,12 @@ The records beside this file give the cause and the fix.
      - 2,957, cleared by detailed route
      - 0 router, 0 deck
      - 17,563 um2, 63.6%
+   * - release 1.1, clean checkout of a06953a (Whole sign-off runs)
+     - sign-off with the release bars, SIGNOFF PASS, same DEF as the closure
+       run
+     - +20.5 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 2,957, cleared by detailed route
+     - 0 router, 0 deck
+     - 17,563 um2, 63.6%

@@ -183,3 +183,27 @@ The project's own checks passed after it, with the floorplan check's
 negative cases, the top-level read counted from the clock files with its
 three negative cases, and the view bounds with the writer's own views
 rejected.
+
+Release 1.1 run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
+a06953a (tag ``v1.1``), beside the project, with an empty build folder and
+an empty home folder, in 43 minutes while CI ran beside it. It rebuilt the
+833 ps layout from the RTL, and the final DEF equals that of the work-tree
+run of the run record Closure at 833 ps byte for byte (sha256
+01ca9203...8658)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 3 s
+    PASS  slack        36 of 36 items passed, 474 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS projector: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The report marks the run as a release run, with setup slack +20.5 ps and
+hold slack +8.7 ps. The project's own checks passed after it, and
+``runs/signoff_paths.rst`` was written from this run. The worst setup path
+is the bank update loop of lane 1's bank 1, and the 100 worst setup
+endpoints lie in the banks, the steppers, the trees, the brick port, a
+context and the sum output, from +20.5 to +48.9 ps.
