@@ -52,6 +52,22 @@ passed, the record renewed, and every project check passed after it::
 No second or third attempt was needed, so none of the plan's RTL fixes went
 in, and the RTL of this grade is that of 1.0.
 
+Floorplan decisions
+-------------------
+
+* A0 and W registers and the stall compares: not held beside the banks. The
+  stall paths meet with 46 ps and the bank-pin paths have hundreds of ps
+  (run record Bank registers), so a region there would buy nothing that the
+  grade needs, and it would close the channels to the logic around them.
+* Brick port: its handshake, state and count registers and two clock gates
+  are held by the north pins with the reset synchronizer, as above. Its
+  128-bit data registers stay free.
+* Sum output: not held. Its worst path, ``sum_tready`` to ``sum_ready``, has
+  38.7 ps, and ``sum_tvalid`` 103.2 ps.
+* Channels and pins: unchanged. The banks' 12 um channels and the pin
+  regions of 1.0 routed clean at 833 ps, although global routing overflowed
+  more in the column west of the bank rows (see Noticed).
+
 By class
 --------
 
