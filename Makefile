@@ -66,14 +66,15 @@ check-floorplan: $(PLACE_STAMP)
 	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/3_place.def \
 	  $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD_DIR)/check_placed.log) | grep -E '^(PASS|FAIL|[0-9]+ passed)'
 
-# $(call floorplan_reject,DEF,PATTERN): the check must fail on DEF with a line that matches PATTERN
-floorplan_reject = out=$$(CHECK_STAGE=floorplan CHECK_DEF=$(1) \
+# $(call floorplan_reject,DEF,PATTERN[,STAGE]): the check must fail on DEF with a line that matches PATTERN
+floorplan_reject = out=$$(CHECK_STAGE=$(or $(3),floorplan) CHECK_DEF=$(1) \
   $(call pnr_run,scripts/check_floorplan.tcl,$(basename $(1)).log) 2>&1); status=$$?; \
   echo "$$out" | grep '^FAIL'; \
   if [ $$status -eq 0 ] || ! grep -q '$(2)' <<< "$$out"; then echo "not rejected: $(2)"; exit 1; fi
 
 # Lane 0 with bank 0 moved 4 um east, which leaves an 8 um channel, and with bank 1
-# moved 1 um north into the rows above it.
+# moved 1 um north into the rows above it. A brick input pin moved 74.1 um east lies
+# past the midpoint of the north edge wherever the placer put it.
 .PHONY: check-floorplan-negative
 check-floorplan-negative: $(PLACE_STAMP)
 	@mkdir -p $(CHECKS_DIR)
@@ -83,6 +84,9 @@ check-floorplan-negative: $(PLACE_STAMP)
 	@python3 scripts/move_macro.py $(BUILD_DIR)/2_floorplan.def u_lane0.u_bank1.u_ram.u_macro 0.0 1.0 \
 	  $(CHECKS_DIR)/floorplan_halo.def
 	@$(call floorplan_reject,$(CHECKS_DIR)/floorplan_halo.def,^FAIL keepout: u_lane0.u_bank1.u_ram.u_macro)
+	@python3 scripts/move_macro.py $(BUILD_DIR)/3_place.def 'brick_in_tdata[101]' 74.1 0.0 \
+	  $(CHECKS_DIR)/placed_pin.def
+	@$(call floorplan_reject,$(CHECKS_DIR)/placed_pin.def,^FAIL pin_edge: brick_in_tdata\[101\] at ,placed)
 	@echo "PASS: every negative case was rejected"
 
 early: $(PLACE_STAMP)
@@ -99,6 +103,31 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 include flow/backend.mk
+
+# CHECKS ON THE FINAL LAYOUT
+# The clock tree stage stitches the scan chains again, so their rules are held on the
+# final layout too, where hold cells sit on the links.
+.PHONY: check-floorplan-final check-floorplan-final-negative
+check-floorplan-final: $(FINISH_STAMP)
+	CHECK_STAGE=final CHECK_DEF=$(BUILD_DIR)/6_final.def \
+	  $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD_DIR)/check_final.log) | grep -E '^(PASS|FAIL|[0-9]+ passed)'
+
+# $(call move_scan_run,FROM,FIRST,COUNT,TO,BEFORE,OUT): the final DEF with COUNT flops of chain FROM,
+# from position FIRST on, moved in front of position BEFORE of chain TO
+move_scan_run = SCAN_DEF=$(BUILD_DIR)/6_final.def SCAN_RECORD=$(SCAN_CHAINS) SCAN_FROM=$(1) SCAN_FIRST=$(2) \
+  SCAN_COUNT=$(3) SCAN_TO=$(4) SCAN_BEFORE=$(5) SCAN_OUT=$(6) \
+  $(call pnr_run,scripts/move_scan_run.tcl,$(basename $(6))_move.log) | grep '^moved' \
+  || (tail -20 $(basename $(6))_move.log; exit 1)
+
+# Chain 0 with 140 flops moved to chain 1, which leaves 598 and 879 flops, and chain 0
+# with two cfg_clk flops from chain 15.
+check-floorplan-final-negative: $(FINISH_STAMP)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call move_scan_run,0,300,140,1,400,$(CHECKS_DIR)/final_balance.def)
+	@$(call floorplan_reject,$(CHECKS_DIR)/final_balance.def,^FAIL scan_balance: clk: 15 chains of 598 879 739,final)
+	@$(call move_scan_run,15,10,2,0,100,$(CHECKS_DIR)/final_domains.def)
+	@$(call floorplan_reject,$(CHECKS_DIR)/final_domains.def,^FAIL scan_chains: .*chain 0 clocks: clk cfg_clk,final)
+	@echo "PASS: every negative case was rejected"
 
 FINAL_NETLIST := $(BUILD_DIR)/6_final.v
 FINAL_STAGE := finish
@@ -156,6 +185,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds handoff layout-picture
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks check-clock-tree check-floorplan check-floorplan-negative check-toplevel check-toplevel-negative \
+	$(MAKE) -k own-checks check-clock-tree check-floorplan check-floorplan-negative \
+	  check-floorplan-final check-floorplan-final-negative check-toplevel check-toplevel-negative \
 	  check-view-bounds check-view-bounds-negative || status=1; \
 	exit $$status

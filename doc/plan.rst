@@ -643,6 +643,12 @@ Positions are measured from the southwest corner.
      - none
      -
 
+The regions are listed once, in ``pin_regions`` of the flow settings, and the
+floorplan check holds every placed pin to the same list. Both ends belong to a
+region, as the pin placer reads it, so the midpoint of the north edge is open to
+both brick groups. No M5 track lies on it (the tracks are at 0.012 um plus
+multiples of 0.048 um), so no pin is placed there.
+
 In the final DEF of commit 83461c7 every pin lies in
 its region, with ``clk`` at 7.98 um. The floorplan meant the stall control
 to sit on the centre line between the lanes, so that the stall reaches both
@@ -955,3 +961,6 @@ The project's own scripts cover what the sign-off command does not measure:
 * clock insertion delay (at most 350 ps) and skew (at most 80 ps)
 * floorplan checks on the placed design: utilization, aspect ratio,
   keep-outs, pin sides, macro orientation, scan chains and routing layers
+* the same checks except utilization on the final layout, because the chains
+  are stitched again after the clock tree and hold cells then sit on the links
+  (every chain one domain, the chains of a domain within 2 flops of each other)

@@ -29,6 +29,23 @@ set pin_layer_vertical M5
 set clock_corner_span 6.0         ;# clk and the resets lie this close to the southwest corner
 set reset_span 16.0
 
+# Port groups and their edge spans, as the pin placer's regions in um. The placer counts
+# both ends of a span as inside, and the floorplan check reads the same list in the same
+# way, so the midpoint of the north edge is open to both brick groups.
+proc pin_regions {die_width} {
+  global core_margin_x clock_corner_span reset_span
+  set half [expr {$die_width / 2.0}]
+  set corner_end [expr {$core_margin_x + $clock_corner_span}]
+  return [list \
+    left:* {ray_t* sum_t*} \
+    top:0-$half {brick_in_t*} \
+    top:$half-$die_width {brick_out_t*} \
+    bottom:0-$corner_end {clk} \
+    bottom:$corner_end-$reset_span {rst_n cfg_rst_n} \
+    bottom:$reset_span-[expr {0.45 * $die_width}] {cfg_clk cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*} \
+    bottom:[expr {0.55 * $die_width}]-$die_width {scan_*}]
+}
+
 # POWER
 set rail_width 0.018
 set strap_m5_width 0.120

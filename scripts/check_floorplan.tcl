@@ -24,8 +24,8 @@ set chain_spread 2
 set signal_top M7
 set power_only {M8 M9}
 
-if {$stage ni {floorplan placed} || ![file exists $def_file]} {
-  result arguments 0 "expected floorplan|placed and an existing DEF, got '$stage' and '$def_file'"
+if {$stage ni {floorplan placed final} || ![file exists $def_file]} {
+  result arguments 0 "expected floorplan|placed|final and an existing DEF, got '$stage' and '$def_file'"
   finish
 }
 
@@ -180,60 +180,79 @@ foreach inst $macros {
 if {$stage eq "floorplan"} finish
 
 # PIN EDGES
+# Each port is held to its group's region from flow/settings.tcl, both ends included, as the
+# pin placer reads it. Positions are compared in database units at the centre of the pin.
 proc pin_place {bterm} {
-  global die_width die_height
+  global die
   set box [$bterm getBBox]
-  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
-  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
-  if {[um [$box xMin]] <= 0.0} { return [list west $x $y] }
-  if {[um [$box xMax]] >= $die_width} { return [list east $x $y] }
-  if {[um [$box yMin]] <= 0.0} { return [list south $x $y] }
-  if {[um [$box yMax]] >= $die_height} { return [list north $x $y] }
-  return [list inside $x $y]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  if {[$box xMin] <= [$die xMin]} { return [list left $y] }
+  if {[$box xMax] >= [$die xMax]} { return [list right $y] }
+  if {[$box yMin] <= [$die yMin]} { return [list bottom $x] }
+  if {[$box yMax] >= [$die yMax]} { return [list top $x] }
+  return [list inside $x]
 }
-set half [expr {$die_width / 2.0}]
-set corner_span [expr {$core_margin_x + $clock_corner_span}]
-set rules [list \
-  {ray_t* sum_t*} {$edge eq "west"} "west edge" \
-  {brick_in_t*} {$edge eq "north" && $x < $half} "north edge, west half" \
-  {brick_out_t*} {$edge eq "north" && $x > $half} "north edge, east half" \
-  {clk} {($edge eq "south" && $x <= $corner_span) || ($edge eq "west" && $y <= $corner_span)} "southwest corner" \
-  {rst_n cfg_rst_n} {$edge eq "south" && $x <= $reset_span} "south edge near the clock corner" \
-  {cfg_clk cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*} {$edge eq "south" && $x < $half} "south edge, west part" \
-  {scan_*} {$edge eq "south" && $x > $half} "south edge, east part" \
-  {VDD VSS} {1} "supply"]
+proc span {region} {
+  global die block
+  lassign [split $region :] edge interval
+  if {$interval eq "*"} {
+    set bounds [expr {$edge in {top bottom} ? [list [$die xMin] [$die xMax]] : [list [$die yMin] [$die yMax]]}]
+  } else {
+    set bounds [lmap microns [split $interval -] { expr {round($microns * [$block getDbUnitsPerMicron])} }]
+  }
+  return [list $edge {*}$bounds]
+}
+set regions [pin_regions $die_width]
 set unmatched {}
+set bad {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  set rule ""
-  foreach {patterns test where} $rules {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} { set rule [list $test $where]; break }
-    }
-    if {$rule ne ""} break
-  }
-  if {$rule eq ""} { lappend unmatched $name; continue }
   if {$name in {VDD VSS}} continue
-  lassign [pin_place $bterm] edge x y
-  lassign $rule test where
-  if {![expr $test]} {
-    result pin_edge 0 [format "%s at %s (%.2f, %.2f), required %s" $name $edge $x $y $where]
-    set bad($name) 1
+  set region ""
+  foreach {candidate patterns} $regions {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set region $candidate; break }
+    }
+    if {$region ne ""} break
+  }
+  if {$region eq ""} { lappend unmatched $name; continue }
+  lassign [pin_place $bterm] edge position
+  lassign [span $region] region_edge start end
+  if {$edge ne $region_edge || $position < $start || $position > $end} {
+    set microns [expr {$position / [$block getDbUnitsPerMicron]}]
+    result pin_edge 0 [format "%s at %s %.3f um, region %s" $name $edge $microns $region]
+    lappend bad $name
   }
 }
-result pin_edges [expr {[array size bad] == 0 && [llength $unmatched] == 0}] \
-  "[llength [$block getBTerms]] ports, [array size bad] off their edge, [llength $unmatched] without a rule $unmatched"
+result pin_edges [expr {[llength $bad] == 0 && [llength $unmatched] == 0}] \
+  "[llength [$block getBTerms]] ports, [llength $bad] outside their region, [llength $unmatched] without a region $unmatched"
 
 # ROUTING LAYERS
+set decoder [odb::dbWireDecoder]
+proc wire_layers {wire} {
+  global decoder
+  set layers {}
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL"} { dict set layers [$layer getName] 1 }
+  }
+  return [dict keys $layers]
+}
 set stray {}
+set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach layer $power_only {
-      if {[lsearch [odb::get_wire_layers $wire] $layer] >= 0} { lappend stray [$net getName] }
-    }
+  if {$wire eq "NULL"} continue
+  incr routed
+  foreach layer [wire_layers $wire] {
+    if {$layer in $power_only} { lappend stray [$net getName]; break }
   }
+}
+if {$stage eq "final"} {
+  result routed [expr {$routed > 0}] "$routed signal nets with wires"
 }
 set pin_layers {}
 foreach bterm [$block getBTerms] {
@@ -317,10 +336,12 @@ foreach inst [$block getInsts] {
 }
 set lengths {}
 set chain_faults {}
+set buffered 0
 for {set index 0} {$index < $chain_count} {incr index} {
   set bterm [$block findBTerm "scan_in\[$index\]"]
   if {$bterm eq "NULL"} { lappend chain_faults "scan_in\[$index\] missing"; continue }
-  set loads [chain_loads [$bterm getNet]]
+  set link [$bterm getNet]
+  set loads [chain_loads $link]
   set length 0
   set domains {}
   set last ""
@@ -340,10 +361,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set name [$inst getName]
     if {[dict get $scan_flops $name]} { lappend chain_faults "chain $index meets $name twice"; break }
     dict set scan_flops $name 1
+    if {[[$inst findITerm SI] getNet] ne $link} { incr buffered }
     dict set domains [clock_port [$inst findITerm CLK]] 1
     incr length
     set last $name
-    set loads [chain_loads [[$inst findITerm QN] getNet]]
+    set link [[$inst findITerm QN] getNet]
+    set loads [chain_loads $link]
   }
   if {[regexp {stage1} $last]} { lappend chain_faults "chain $index ends on synchronizer stage $last" }
   if {[dict size $domains] != 1} { lappend chain_faults "chain $index clocks: [dict keys $domains]" }
@@ -351,7 +374,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 set loose [llength [lsearch -all [dict values $scan_flops] 0]]
 result scan_chains [expr {[llength $chain_faults] == 0 && $loose == 0}] \
-  "[dict size $scan_flops] scan flops, $loose on no chain; $chain_faults"
+  "[dict size $scan_flops] scan flops, $loose on no chain, $buffered links through repeaters; $chain_faults"
 dict for {domain counts} $lengths {
   set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
   result scan_balance [expr {$spread <= $chain_spread}] "$domain: [llength $counts] chains of $counts flops"

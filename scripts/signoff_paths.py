@@ -17,6 +17,7 @@ SPLIT_UNIT = re.compile(r"u_lane\d+$")
 NUMBER = re.compile(r"-?\d+(\.\d+)?([eE][-+]?\d+)?$")
 SLACK_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)\s*$")
 PIN_ROW = re.compile(r"^[\^v] (\S+) \(")
+ABSOLUTE = re.compile(r"(^|[\s(`'\"])/\w")
 
 Slack = collections.namedtuple("Slack", "direction kind slack endpoint")
 Row = collections.namedtuple("Row", "text numbers description")
@@ -33,6 +34,15 @@ def shown(path):
         return str(path.relative_to(ROOT))
     except ValueError:
         return str(path)
+
+
+def checkout_folder(path):
+    path = Path(os.path.abspath(path))
+    try:
+        return str(path.relative_to(ROOT))
+    except ValueError:
+        raise SignoffError(f"{path} is not inside the checkout {ROOT}, and a record names its run "
+                           "by a folder of the checkout")
 
 
 def split_row(line):
@@ -276,6 +286,9 @@ def main():
     name = sys.argv[3] if len(sys.argv) > 3 else ""
 
     try:
+        run = checkout_folder(folder)
+        if ABSOLUTE.search(name):
+            raise SignoffError(f"the run name '{name}' holds an absolute path")
         if not (folder / "timing").is_dir():
             raise SignoffError(f"{shown(folder / 'timing')} is missing")
         verdict, setup, hold, open_checks = read_verdict(folder)
@@ -285,7 +298,6 @@ def main():
         return 1
 
     # Document
-    run = shown(folder)
     summary = f"The sign-off run in ``{run}``{' (' + name + ')' if name else ''} gave the verdict {verdict}"
     if open_checks:
         summary += f" ({listing(open_checks)} did not pass)"
