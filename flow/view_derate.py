@@ -2,8 +2,9 @@
 
 The timing-model writer carries the derates into the input checks but writes the clocked
 output arcs and the clock tree paths from underated delays (runs/toplevel.rst). This scales
-those arcs by the late and early derates of the constraints and widens every arc by a guard
-for the interpolation between table points.
+those arcs by the late and early derates of the constraints, raises the setup checks of the
+inputs with the data slew and widens every arc by a guard for the interpolation between table
+points.
 
 usage: view_derate.py VIEW DERATES_SDC [OUT] [--late F --early F --guard PS]
 """
@@ -14,6 +15,12 @@ import sys
 # Every late value is raised and every early value lowered by this much (ps), because the top
 # level interpolates the tables between the points at which they were written.
 GUARD = 1.0
+
+# Every input setup entry is raised by a tenth of the data slew, at most 12 ps. The writer's setup
+# tables rise less with the data slew than the block's own paths, by up to 8 ps at 100 ps on the
+# heaviest input.
+SLEW_SLOPE = 0.1
+SLEW_LIMIT = 12.0
 
 
 def fail(message):
@@ -36,11 +43,57 @@ def read_derates(path):
             min(found[("early", "cell_delay")], found[("early", "net_delay")]))
 
 
+def read_templates(text):
+    templates = {}
+    for name, body in re.findall(r"lu_table_template\((\w+)\) \{(.*?)\}", text, flags=re.S):
+        variables = dict(re.findall(r"variable_(\d) : (\w+);", body))
+        indices = {number: [float(value) for value in values.split(",")]
+                   for number, values in re.findall(r'index_(\d)\("([-0-9.,e]+)"\);', body)}
+        templates[name] = (variables, indices)
+    return templates
+
+
+def slew_values(table, templates):
+    # The constrained pin transition of each entry, row by row as the values are written
+    name = re.match(r"\w+\((\w+)\)", table).group(1)
+    if name not in templates:
+        fail(f"template {name} is not in the view")
+    variables, indices = templates[name]
+    indices = dict(indices)
+    indices.update({number: [float(value) for value in values.split(",")]
+                    for number, values in re.findall(r'index_(\d)\("([-0-9.,e]+)"\);', table)})
+    axes = sorted(variables)
+    constrained = [number for number in axes if variables[number] == "constrained_pin_transition"]
+    if len(constrained) != 1 or axes not in (["1"], ["1", "2"]) or any(number not in indices for number in axes):
+        fail(f"template {name} has no constrained_pin_transition index that can be read")
+    if axes == ["1"]:
+        return [indices["1"]]
+    if constrained == ["1"]:
+        return [[slew] * len(indices["2"]) for slew in indices["1"]]
+    return [indices["2"]] * len(indices["1"])
+
+
+def raise_with_slew(table, templates):
+    slews = slew_values(table, templates)
+    values = re.search(r"values\((.*?)\);", table, flags=re.S)
+    rows = re.findall(r'"([-0-9.,e]+)"', values.group(1)) if values else []
+    if len(rows) != len(slews) or any(len(row.split(",")) != len(slew) for row, slew in zip(rows, slews)):
+        fail(f"the values of {table.split('{')[0].strip()} do not match its template")
+    rows = iter(slews)
+
+    def shift(match):
+        numbers = [float(text) for text in match.group(1).split(",")]
+        terms = [min(SLEW_SLOPE * slew, SLEW_LIMIT) for slew in next(rows)]
+        return '"' + ",".join(f"{number + term:.2f}" for number, term in zip(numbers, terms)) + '"'
+    return table[:values.start()] + re.sub(r'"([-0-9.,e]+)"', shift, values.group(0)) + table[values.end():]
+
+
 def scale_values(block, factor, offset):
     def scale(match):
         numbers = [float(text) for text in match.group(1).split(",")]
         return '"' + ",".join(f"{number * factor + offset:.2f}" for number in numbers) + '"'
-    return re.sub(r'"([-0-9.,e]+)"', scale, block)
+    return re.sub(r"values\(.*?\);", lambda values: re.sub(r'"([-0-9.,e]+)"', scale, values.group(0)), block,
+                  flags=re.S)
 
 
 def main():
@@ -80,8 +133,11 @@ def main():
     # A group holds one arc. Its tables are the cell_*, rise_constraint and fall_constraint
     # values; transitions are not derated.
     counts = {"late output": 0, "early output": 0, "setup": 0, "hold": 0, "clock tree": 0}
+    templates = read_templates(text)
+    raised = 0
 
-    def rewrite(match):
+    def rewrite(match, direction):
+        nonlocal raised
         group = match.group(0)
         kind = re.search(r"timing_type : (\w+);", group)
         if not kind:
@@ -95,6 +151,9 @@ def main():
                 factor, offset, name = late, guard, "late output"
         elif kind.startswith("setup_") or kind.startswith("recovery_"):
             factor, offset, name = 1.0, guard, "setup"
+            if direction == "input":
+                raised += 1
+                group = re.sub(tables, lambda table: raise_with_slew(table.group(1), templates), group)
         elif kind.startswith("hold_") or kind.startswith("removal_"):
             factor, offset, name = 1.0, guard, "hold"
         elif kind == "max_clock_tree_path":
@@ -108,7 +167,15 @@ def main():
         counts[name] += 1
         return re.sub(tables, lambda table: scale_values(table.group(1), factor, offset), group)
 
-    result, replaced = re.subn(r"timing\(\) \{.*?\n      \}", rewrite, text, flags=re.S)
+    # Pin by pin, for the direction
+    result = ""
+    replaced = 0
+    for part in re.split(r'(?=\n    pin\(")', text):
+        direction = re.search(r"direction : (\w+);", part)
+        part, count = re.subn(r"timing\(\) \{.*?\n      \}",
+                              lambda match: rewrite(match, direction and direction.group(1)), part, flags=re.S)
+        result += part
+        replaced += count
     if not replaced:
         fail(f"{args.view} has no timing group")
     if counts["late output"] != counts["early output"] or not counts["late output"]:
@@ -116,7 +183,8 @@ def main():
     with open(args.out or args.view, "w") as out:
         out.write(result)
     print(f"view derate: late {late}, early {early}, guard {guard} ps on "
-          + ", ".join(f"{count} {name}" for name, count in counts.items()))
+          + ", ".join(f"{count} {name}" for name, count in counts.items())
+          + f", slew term on {raised} input setup")
 
 
 if __name__ == "__main__":

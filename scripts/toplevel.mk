@@ -41,8 +41,9 @@ check-toplevel-negative: handoff
 	@echo "PASS: every negative case was rejected"
 
 # VIEW BOUNDS
-# Each view against the block's own paths at its corner. The views as the timing-model writer
-# leaves them, before the derates are carried in, must fail.
+# Each view against the block's own paths at its corner, at each input slew and output load of
+# scripts/view_bounds.tcl. The views as the timing-model writer leaves them, before the derates
+# are carried in, must fail at every slew and load.
 # $(call view_bounds_run,VIEW_DIR,OUT_DIR)
 view_bounds_run = (mkdir -p $(2); \
   for corner in ss ff; do \
@@ -61,6 +62,10 @@ check-view-bounds: handoff
 check-view-bounds-negative: handoff
 	@out=$$($(call view_bounds_run,$(HANDOFF_RAW_DIR),$(TOPLEVEL_DIR)/view_bounds_raw) 2>&1); status=$$?; \
 	  echo "$$out" | grep -E '^FAIL: (ray_tready|tree clk)' | head -4; echo "$$out" | tail -1; \
-	  if [ $$status -eq 0 ] || ! grep -q '^FAIL: ray_tready: late arc at SS' <<< "$$out"; then \
-	    echo "not rejected: the writer's own views"; exit 1; fi; \
-	  echo "PASS: the writer's own views were rejected"
+	  conditions=$$(awk '{print ($$2 + 0) " ps slew, " $$3 "x load"}' $(TOPLEVEL_DIR)/view_bounds_raw/block_ss.txt | sort -u); \
+	  if [ $$status -eq 0 ] || [ -z "$$conditions" ]; then echo "not rejected: the writer's own views"; exit 1; fi; \
+	  while read -r condition; do \
+	    if ! grep -qF "FAIL: ray_tready: late arc at SS ($$condition)" <<< "$$out"; then \
+	      echo "not rejected at $$condition: the writer's own views"; exit 1; fi; \
+	  done <<< "$$conditions"; \
+	  echo "PASS: the writer's own views were rejected at $$(wc -l <<< "$$conditions") slews and loads"
