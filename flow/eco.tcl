@@ -29,7 +29,10 @@ foreach inst [$block getInsts] {
 set setup_margin 5.0
 set hold_margin 5.0
 remove_fillers
+source flow/route_layers.tcl
 source flow/bank_edges.tcl
+source flow/overflow.tcl
+clear_overflow_markers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -72,6 +75,7 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+stop_on_overflow eco
 
 # DETAILED ROUTE
 # Routing is the one step that takes eight threads.

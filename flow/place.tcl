@@ -4,7 +4,7 @@ set reports $::env(REPORTS_DIR)
 set design_input $results/2_floorplan.odb
 source flow/setup.tcl
 source flow/scan.tcl
-set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+source flow/route_layers.tcl
 
 # SCAN SWAP
 swap_scan_flops

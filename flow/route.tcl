@@ -4,16 +4,10 @@ set reports $::env(REPORTS_DIR)
 set design_input $results/4_cts.odb
 set ::clock_tree_built 1
 source flow/setup_corners.tcl
+source flow/overflow.tcl
 
 # LAYERS
-# Signals route on M2 to M7, with pin access on M1, and clock nets above the leaves from M4 up.
-# M8 and M9 carry only the power mesh.
-set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
-
-# The lower layers lose more capacity to pin access and the rails, so they are derated harder.
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4-$signal_layer_top 0.10
+source flow/route_layers.tcl
 
 # BANK PIN EDGES
 source flow/bank_edges.tcl
@@ -28,6 +22,7 @@ estimate_parasitics -global_routing
 foreach corner $corners {
   puts "route: global route $corner setup wns [worst_slack -max -corner $corner] hold wns [worst_slack -min -corner $corner]"
 }
+clear_overflow_markers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -46,6 +41,7 @@ foreach corner $corners {
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/5_1_grt_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.rpt
 write_db $results/5_1_grt.odb
+stop_on_overflow route
 
 # DETAILED ROUTE
 # Routing is the one step that takes eight threads.
