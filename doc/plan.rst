@@ -425,17 +425,17 @@ Floorplan
                    north: brick_in_* (west half), brick_out_* (east half)
     +---------------------------------------------------------------------------+
     |       port buffers, brick registers                                       |
-    |       +---------------+---------------+ +---+      +---++---+      +---+  |
-    |  ray  | lane 1        | lane 1        | | 4 | chan | 5 || 6 | chan | 7 | b|
-    |  and  | contexts,     | multipliers,  | |   |      |   ||   |      |   | r|
-    |  sum  | stepper       | trees, U      | +---+      +---++---+      +---+ i|
-    | ports +---------------+---------------+--------------------------------+ c|
-    |       | stall control, register file, brick sequencer (centre line)    | k|
-    |       +---------------+---------------+--------------------------------+  |
-    |       | lane 0        | lane 0        | +---+      +---++---+      +---+ b|
-    |       | contexts,     | multipliers,  | | 0 | chan | 1 || 2 | chan | 3 | u|
-    |       | stepper       | trees, U      | |   |      |   ||   |      |   | s|
-    |       +---------------+---------------+ +---+      +---++---+      +---+  |
+    |       +---------------+---------------+ +---++---+      +---++---+      b|
+    |  ray  | lane 1        | lane 1        | | 4 || 5 | chan | 6 || 7 | chan r|
+    |  and  | contexts,     | multipliers,  | |   ||   |      |   ||   |      i|
+    |  sum  | stepper       | trees, U      | +---++---+      +---++---+      c|
+    | ports +---------------+---------------+--------------------------------+ k|
+    |       | stall control, register file, brick sequencer (centre line)    |  |
+    |       +---------------+---------------+--------------------------------+ b|
+    |       | lane 0        | lane 0        | +---++---+      +---++---+      u|
+    |       | contexts,     | multipliers,  | | 0 || 1 | chan | 2 || 3 | chan s|
+    |       | stepper       | trees, U      | |   ||   |      |   ||   |       |
+    |       +---------------+---------------+ +---++---+      +---++---+       |
     |       port buffers                                                        |
     +---------------------------------------------------------------------------+
      clk: southwest corner   cfg_*: south, west part   scan_*: south, east part
@@ -513,10 +513,11 @@ Macros
 A bank macro (``fakeregfile_128x64``) is 8.36 um wide and 33.6 um tall, and
 its signal pins lie on its west edge on M4. Each lane's four banks stand in
 one row at the east end, lane 1 along the north edge and lane 0 along the
-south edge. Banks are paired (0 with 1 and 2 with 3, the two banks that one
-brick beat writes). The left macro of a pair is mirrored (MY) and the right
-one unrotated (R0), so the two pin edges of a pair face one channel. The
-floorplan script places the banks from these floorplan settings:
+south edge. Bank 0 stands unrotated (R0), so its pins face the lane's logic
+directly. Banks 1 and 2 face one channel with both pin edges, bank 1 mirrored
+(MY) and bank 2 unrotated, and bank 3 is mirrored and faces a channel of the
+same width along the east edge. Banks 0 and 1, and banks 2 and 3, stand back
+to back. The floorplan script places the banks from these floorplan settings:
 
 .. list-table::
    :header-rows: 1
@@ -528,26 +529,27 @@ floorplan script places the banks from these floorplan settings:
    * - ``bank_row_inset``
      - 10 um
      - from a row to the lane's outer die edge
-   * - ``bank_east_band``
-     - 6 um
-     - from the east end of a row to the east die edge
    * - ``bank_channel``
      - 12 um
-     - between the two pin edges of a pair
+     - between the pin edges of banks 1 and 2, and from bank 3's pin edge to
+       the east edge of the core
    * - ``bank_back_gap``
      - 4 um
-     - between the back edges of the two pairs
+     - between two back edges (banks 0 and 1, banks 2 and 3)
+   * - ``bank_east_band``
+     - 6 um
+     - at least, from the east end of a row to the east die edge
    * - ``macro_halo``
      - 2 um
      - keep-out around each macro, where the cell rows are cut
 
-A row holds four macros of 8.36 um, two channels of 12 um and the 4 um gap,
-so it is 61.44 um long and 33.6 um tall. On the 148.176 by 118.530 um die its
-east end lies at 142.176 um and its west end at 80.736 um. Lane 0's row
-starts 10 um above the south edge and lane 1's at 118.530 - 10 - 33.6 =
-74.930 um. The layout tool moves each row up to the next multiple of the M4
-pitch (0.048 um), so the floorplan DEF has the rows at 10.032 and 74.976 um,
-and lane 1's row ends 9.954 um below the north edge.
+A row holds four macros of 8.36 um, the channel of 12 um and two gaps of
+4 um, so it is 53.44 um long, and bank 3's channel takes 12 um more to the
+core's east edge at 146.124 um. Its west end therefore lies at 80.684 um.
+Lane 0's row starts 10 um above the south edge and lane 1's at 118.530 - 10 -
+33.6 = 74.930 um. The layout tool moves each row up to the next multiple of
+the M4 pitch (0.048 um), so the floorplan DEF has the rows at 10.032 and
+74.976 um, and lane 1's row ends 9.954 um below the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -558,36 +560,43 @@ and lane 1's row ends 9.954 um below the north edge.
      - Orientation
      - Pin edge faces
    * - 0 and 4
-     - 80.736
-     - MY
-     - east
+     - 80.684
+     - R0
+     - west, the logic
    * - 1 and 5
-     - 101.096
-     - R0
-     - west
-   * - 2 and 6
-     - 113.456
+     - 93.044
      - MY
-     - east
-   * - 3 and 7
-     - 133.816
+     - east, the channel
+   * - 2 and 6
+     - 113.404
      - R0
-     - west
+     - west, the channel
+   * - 3 and 7
+     - 125.764
+     - MY
+     - east, the east channel
 
 Banks 0 to 3 stand at y 10.032 um and banks 4 to 7 at y 74.976 um. The bands
 around a row work out as follows:
 
+* Up to release 1.1 the banks were paired 0 with 1 and 2 with 3, with bank 0
+  mirrored, so its pins faced east. Every wire to bank 0 then crossed bank 0,
+  and over a bank only M6 runs east and west, because the macro blocks M1 to
+  M4. The global route of release 1.1 overflowed in the column of bank 0
+  (run record Power recovery and clean global route). Turned to face the
+  logic, bank 0 takes no wire across itself, and the column carries the
+  wires of banks 1 to 3 only.
 * The channel is 12 um wide, not the 17 um first planned to hold the A0, W
   and read data registers of both banks, and after the two halos it keeps
   8 um of rows (148 sites) with a tap cell at each end. No placement region
   holds those registers in the channel, so the placer decides where they go.
 * The halo is 2 um, not the 1 um first planned, and matches the 2 um at which
   the bank power grid stops the core straps at a pin edge.
-* The back gap of 4 um is two halos, so the keep-outs of the two pairs touch
+* A back gap of 4 um is two halos, so the keep-outs of the two banks touch
   and no row is left between them.
-* The east band is 6 um, not the 10 um first planned, and is the room left
-  for the registered brick bus that runs down the east side to lane 0. It
-  holds the 2.052 um core margin, 1.944 um of rows (36 sites) and the halo.
+* The east channel in front of bank 3 also carries the registered brick bus
+  that runs down the east side to lane 0. From bank 3's east edge to the die
+  edge it is 14.052 um: the 12 um channel and the 2.052 um core margin.
 * Between a row and its outer die edge, the 10 um hold the 2.160 um core
   margin, 21 full rows (5.67 um) and the halo. This band holds the port
   buffers and, in lane 1, the brick registers.

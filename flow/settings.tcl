@@ -12,9 +12,9 @@ set core_margin_y 2.160           ;# 8 rows
 set site_name asap7sc7p5t
 set bank_master fakeregfile_128x64
 set bank_row_inset 10.0           ;# bank row to the lane's outer die edge
-set bank_east_band 6.0            ;# room for the brick bus down the east side
-set bank_channel 12.0             ;# between two pin edges of a pair
-set bank_back_gap 4.0             ;# between the back edges of two pairs
+set bank_east_band 6.0            ;# at least, for the brick bus down the east side
+set bank_channel 12.0             ;# in front of a pin edge that faces east
+set bank_back_gap 4.0             ;# between two back edges
 set macro_halo 2.0                ;# keep-out ring around each macro
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 24.0
