@@ -72,8 +72,11 @@ proc clock_root {iterm} {
 }
 
 # Flops in snake order over horizontal bands, with each synchronizer's first
-# stage followed by its second, so that no chain ends on a first stage.
-proc snake_units {flops band_height} {
+# stage followed by its second, so that no chain ends on a first stage. Given the
+# banks, the order first takes the logic west of the bank rows and then each area
+# east of it that no bank separates at the height of a row, so that a link crosses
+# a bank only where the order moves to the next area.
+proc snake_units {flops band_height {banks {}}} {
   set by_name {}
   foreach inst $flops { dict set by_name [$inst getName] $inst }
   set keyed {}
@@ -88,15 +91,45 @@ proc snake_units {flops band_height} {
       lappend unit [dict get $by_name "$prefix.q$suffix"]
     }
     lassign [$inst getLocation] x y
+    set area [scan_area $x $y $banks]
     set band [expr {int($y / $band_height)}]
     set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $name $unit]
+    lappend keyed [list $area $band $along $name $unit]
   }
   set units {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-    lappend units [lindex $entry 3]
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 $keyed]]]] {
+    lappend units [lindex $entry 4]
   }
   return $units
+}
+
+# Area 0 lies west of the banks. East of them, the lower row with the band below
+# it counts its areas west to east between banks, the band between the rows is
+# area 10, and the upper row with the band above it counts east to west.
+proc scan_area {x y banks} {
+  if {![llength $banks]} { return 0 }
+  set west [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 0}]]
+  if {$x < $west} { return 0 }
+  set lower [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 1}]]
+  set lower_top [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 3}]]
+  set upper [tcl::mathfunc::max {*}[lmap box $banks {lindex $box 1}]]
+  if {$y >= $lower_top && $y < $upper} { return 10 }
+  set row [expr {$y < $lower_top ? $lower : $upper}]
+  set passed 0
+  foreach box $banks {
+    if {[lindex $box 1] == $row && [lindex $box 2] <= $x} { incr passed }
+  }
+  return [expr {$row == $lower ? 1 + $passed : 30 - $passed}]
+}
+
+proc bank_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
 }
 
 proc split_units {units chains} {
@@ -271,9 +304,12 @@ proc restitch_scan_chains {chains config_chain band_height region_height arrival
   puts "scan: [remove_dead_buffers] buffers removed from the old links"
 
   # NEW LINKS
+  # Over a bank only M6 runs east, so the chains take the areas that the banks separate one
+  # after the other.
+  set banks [bank_boxes]
   set report [open $report_file w]
-  set parts [split_units [snake_units [dict get $domains clk] $region_height] [expr {$chains - 1}]]
-  set config [lindex [split_units [snake_units [dict get $domains cfg_clk] $region_height] 1] 0]
+  set parts [split_units [snake_units [dict get $domains clk] $region_height $banks] [expr {$chains - 1}]]
+  set config [lindex [split_units [snake_units [dict get $domains cfg_clk] $region_height $banks] 1] 0]
   set index 0
   foreach part $parts {
     if {$index == $config_chain} { incr index }
