@@ -706,7 +706,7 @@ the requirements allow, and M8 and M9 carry power only.
      - vertical
      - M6 at every crossing
    * - M6
-     - 0.288
+     - 0.160
      - 5.4
      - horizontal
      - M7 at every crossing
@@ -729,12 +729,17 @@ the requirements allow, and M8 and M9 carry power only.
      - 0.120
      - 2.0
      - vertical
-     - the bank's M4 rails, and the core M6
+     - the bank's M4 rails, and the bank M6
+   * - bank M6
+     - 0.160
+     - 10.8
+     - horizontal
+     - the bank M5 and M7
    * - bank M7
      - 0.544
      - 4.0
      - vertical
-     - the core M6 and M8
+     - the bank M6 and M8
 
 Pitches are those of one net; VDD and VSS straps alternate at half the
 pitch.
@@ -754,17 +759,25 @@ current density ``J``, fed at both ends of a span ``L``, drops
 
 at the middle of the span. For the logic this gives about 0.2 mV on M8
 (span 12 um between M9 straps), 0.7 mV on M7 (span 12 um between M8
-straps), 0.5 mV on M6 (span 10.8 um between M7 straps) and 0.3 mV on M5
+straps), 0.9 mV on M6 (span 10.8 um between M7 straps) and 0.3 mV on M5
 (span 5.4 um). The via arrays add about 0.8 mV at each M5-M6 crossing (two
 cuts) and under 0.1 mV at M6-M7 (28 cuts) and M7-M8 (147 cuts); the stack
 from the rails to M5 adds about 0.3 mV. The sum is about 3 mV, which leaves
 room for the clock tree's local peaks.
 
 A bank's current takes its own path. Four M5 straps of each net cross its 44
-rails of that net, so the V4 cuts drop about 0.2 mV, the M5 straps 0.5 mV
-between the M6 straps, the two-cut M5-M6 vias about 1.2 mV, M6 about 1 mV to
+rails of that net, so the V4 cuts drop about 0.2 mV, the M5 straps 2 mV
+between the bank's M6 straps, the M5-M6 vias about 2.4 mV, M6 about 1.8 mV to
 the nearest of the bank's two M7 straps of the net, and M7 about 1 mV
-between the M8 straps: about 4 to 5 mV in all.
+between the M8 straps: about 7 to 8 mV in all.
+
+Over a bank only M6 runs east and west, because the macro blocks M1 to M4, so
+every M6 strap there is taken from the lanes' wires to banks 1 to 3. The bank
+grid therefore has M6 straps of its own at twice the core's pitch, which stops
+the core's M6 at the bank, and the M6 straps are 0.160 um wide rather than
+0.288. Over a bank the straps then take 6 tracks in 33.6 um rather than about
+60, and the global route of release 1.2 ends without overflow (run record
+Power recovery and clean global route). The bank path above is the price.
 
 Three details of the layout matter:
 

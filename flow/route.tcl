@@ -13,7 +13,7 @@ source flow/route_layers.tcl
 source flow/bank_edges.tcl
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+global_route -critical_nets_percentage 0 -congestion_iterations 100 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 
 # REPAIR
 set setup_margin 5.0

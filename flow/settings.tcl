@@ -50,7 +50,7 @@ proc pin_regions {die_width} {
 set rail_width 0.018
 set strap_m5_width 0.120
 set strap_m5_pitch 5.400
-set strap_m6_width 0.288
+set strap_m6_width 0.160
 set strap_m6_pitch 5.400
 set strap_m6_offset 1.500         ;# clear of the banks' north and south edges
 set strap_m7_width 0.544
