@@ -176,6 +176,13 @@ RUN_NAME ?=
 signoff-paths:
 	python3 scripts/signoff_paths.py $(SIGNOFF_OUT) runs/signoff_paths.rst "$(RUN_NAME)"
 
+# WORKLOAD POWER BY GROUP
+# From the per-instance table of the last sign-off run, at the clock period of the grade.
+POWER_PERIOD_NS ?= $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
+.PHONY: power-groups
+power-groups:
+	python3 scripts/power_groups.py "$(or $(RUN_NAME),this run)=$(SIGNOFF_OUT):$(POWER_PERIOD_NS)"
+
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks of
 # the targets that it does not measure. Every part runs, and any failure fails.

@@ -417,6 +417,22 @@ and prints ``FIGURE forward_steps_per_cycle`` and ``FIGURE
 backprojection_steps_per_cycle``. The backprojection run also gives the
 switching activity for the power analysis.
 
+Power budget
+~~~~~~~~~~~~
+
+The sign-off's ``power`` check runs the workload on the final netlist and
+reports its power at the typical corner, with the banks' share as the
+``fakeregfile_128x64`` view and the ``[power]`` settings give it. At 943 ps
+release 1.0 drew 25.89 mW outside the banks, 24.41 pJ a cycle. At 833 ps the
+same energy is 24.41 / 0.833 = 29.3 mW. The banks drew 55.3 mW in the 1.1
+report on the same workload, and their share does not depend on the layout,
+so the grade's budget is
+
+``power_mw <= 29.3 + 55.3 = 84.6``
+
+which the sign-off configuration holds as a goal. Release 1.1 drew 86.58 mW,
+31.27 mW outside the banks (26.05 pJ a cycle).
+
 Floorplan
 ---------
 

@@ -29,7 +29,7 @@ HANDOFF_STAMP := $(BUILD_DIR)/stamps/handoff.$(HANDOFF_KEY)
 PICTURE_STAMP := $(BUILD_DIR)/stamps/picture.$(PICTURE_KEY)
 ECO_STAMP := $(BUILD_DIR)/stamps/eco.$(ECO_KEY)
 
-.PHONY: cts route finish gds handoff layout-picture eco check-clock-tree hold-cells bank-registers
+.PHONY: cts route finish gds handoff layout-picture eco check-clock-tree hold-cells bank-registers wire-classes
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 finish: $(FINISH_STAMP)
@@ -120,3 +120,8 @@ bank-registers: $(FINISH_STAMP)
 	$(call pnr_run,scripts/bank_registers.tcl,$(BUILD_DIR)/bank_registers.log) > $(REPORTS_DIR)/6_final_bank_registers.rpt \
 	  || (tail -20 $(BUILD_DIR)/bank_registers.log; exit 1)
 	sed -n '/^register positions/,/^$$/p; /^worst setup/,/^$$/p' $(REPORTS_DIR)/6_final_bank_registers.rpt
+
+# WIRE BY NET CLASS
+wire-classes: $(FINISH_STAMP)
+	WIRE_DB=$(BUILD_DIR)/6_final.odb $(call pnr_run,scripts/wire_classes.tcl,$(BUILD_DIR)/wire_classes.log) \
+	  | grep '^wire:' | tee $(REPORTS_DIR)/6_final_wire_classes.rpt

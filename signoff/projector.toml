@@ -61,6 +61,13 @@ mode = "func"
 figure = "period_ns"
 max = 0.833
 
+# POWER RECOVERY
+# Workload power of the logic outside the banks back to 1.0's energy a cycle, plus the
+# banks' share of the 1.1 report (the plan's Power budget derives both).
+[[goal]]
+figure = "power_mw"
+max = 84.6
+
 [[rebuilt]]
 committed = "handoff/projector.lef"
 built = "build/handoff/projector.lef"
