@@ -523,6 +523,28 @@ utilization after routing  62.4%
 A later change to the RTL needs a reason from a report, a review or a
 failing test.
 
+The recovery release (1.2) lifted the freeze for its power recovery alone.
+One change was tried and not taken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Change
+     - Reason
+     - Outcome
+   * - the multiplier weight recoded into seven radix-4 digits in D, so that
+       M1 adds seven rows in three carry-save levels in place of fourteen in
+       five, exact up to a weight of 6143 and asserted in the RTL
+     - the multiplier rows were one of the logic-depth classes of the 833 ps
+       trial, closed by sizing and SLVT (run record Trial at 833 ps)
+     - synthesis: 2.1% less cell area, 72 more flops; bench, coverage and
+       mutants passed. On the layout the multipliers switched more (negative
+       digits invert whole rows) and the workload power outside the banks
+       rose from 30.29 to 30.37 mW, so the change was withdrawn
+
+The freeze stands again from release 1.2, with the RTL of release 1.0.
+
 Macros
 ~~~~~~
 
@@ -756,6 +778,11 @@ the requirements allow, and M8 and M9 carry power only.
      - 4.0
      - vertical
      - the bank M6 and M8
+   * - bank M8
+     - 1.6
+     - 6
+     - horizontal
+     - the bank M7 and M9
 
 Pitches are those of one net; VDD and VSS straps alternate at half the
 pitch.
@@ -784,8 +811,8 @@ room for the clock tree's local peaks.
 A bank's current takes its own path. Four M5 straps of each net cross its 44
 rails of that net, so the V4 cuts drop about 0.2 mV, the M5 straps 2 mV
 between the bank's M6 straps, the M5-M6 vias about 2.4 mV, M6 about 1.8 mV to
-the nearest of the bank's two M7 straps of the net, and M7 about 1 mV
-between the M8 straps: about 7 to 8 mV in all.
+the nearest of the bank's two M7 straps of the net, and M7 about 0.3 mV
+between the bank's M8 straps: about 6 to 7 mV in all.
 
 Over a bank only M6 runs east and west, because the macro blocks M1 to M4, so
 every M6 strap there is taken from the lanes' wires to banks 1 to 3. The bank
@@ -793,7 +820,10 @@ grid therefore has M6 straps of its own at twice the core's pitch, which stops
 the core's M6 at the bank, and the M6 straps are 0.160 um wide rather than
 0.288. Over a bank the straps then take 6 tracks in 33.6 um rather than about
 60, and the global route of release 1.2 ends without overflow (run record
-Power recovery and clean global route). The bank path above is the price.
+Power recovery and clean global route). With these straps alone the sign-off
+read 14.02 mV (2.003%) on VSS at lane 0's bank 0, so the bank grid also has
+M8 straps of its own at half the mesh pitch. M8 carries no signals, so they
+leave the routing as it was.
 
 Three details of the layout matter:
 

@@ -29,19 +29,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # BANK GRID
 # A bank draws about three times the current density of the logic around it, all
-# through its M4 rails, so it gets its own fine M5 straps and wide M7 straps that
-# join the M8 mesh. Over a bank M6 is the only layer that runs east, so the bank's
-# own M6 straps, at twice the core's pitch, take the place of the core's there. The core straps stop at the halo only on
-# the pin edges; at the top and bottom edges they run on to the bank, or the rows
-# just outside its halo lose their M5 straps.
+# through its M4 rails, so it gets its own fine M5 straps and wide M7 straps. Over a
+# bank M6 is the only layer that runs east, so the bank's own M6 straps, at twice the
+# core's pitch, take the place of the core's there. The longer M5 spans that this
+# leaves are made up on M8, where the bank's own straps stand at half the mesh pitch
+# and shorten the M7 spans. The core M5 straps stop at the halo only on the pin edges;
+# at the top and bottom edges they run on to the bank, or the rows just outside its
+# halo lose their M5 straps.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master \
   -halo [list $bank_grid_halo_x 0 $bank_grid_halo_x 0]
 add_pdn_stripe -grid banks -layer M5 -width $bank_m5_width -pitch $bank_m5_pitch -offset 0.5
 add_pdn_stripe -grid banks -layer M6 -width $strap_m6_width -pitch [expr {2.0 * $strap_m6_pitch}] -offset $strap_m6_offset
 add_pdn_stripe -grid banks -layer M7 -width $bank_m7_width -pitch $bank_m7_pitch -offset 1.0
+add_pdn_stripe -grid banks -layer M8 -width $mesh_width -pitch [expr {$mesh_pitch / 2.0}] -offset 1.5
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid banks -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid banks -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
