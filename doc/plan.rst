@@ -760,7 +760,7 @@ the requirements allow, and M8 and M9 carry power only.
      - M9 at every crossing
    * - M9 (pins)
      - 1.6
-     - 12
+     - 6
      - vertical
      -
    * - bank M5
@@ -778,11 +778,6 @@ the requirements allow, and M8 and M9 carry power only.
      - 4.0
      - vertical
      - the bank M6 and M8
-   * - bank M8
-     - 1.6
-     - 6
-     - horizontal
-     - the bank M7 and M9
 
 Pitches are those of one net; VDD and VSS straps alternate at half the
 pitch.
@@ -800,8 +795,8 @@ current density ``J``, fed at both ends of a span ``L``, drops
 
 ``dV = J * p * r * L^2 / 8``
 
-at the middle of the span. For the logic this gives about 0.2 mV on M8
-(span 12 um between M9 straps), 0.7 mV on M7 (span 12 um between M8
+at the middle of the span. For the logic this gives about 0.05 mV on M8
+(span 6 um between M9 straps), 0.7 mV on M7 (span 12 um between M8
 straps), 0.9 mV on M6 (span 10.8 um between M7 straps) and 0.3 mV on M5
 (span 5.4 um). The via arrays add about 0.8 mV at each M5-M6 crossing (two
 cuts) and under 0.1 mV at M6-M7 (28 cuts) and M7-M8 (147 cuts); the stack
@@ -811,8 +806,8 @@ room for the clock tree's local peaks.
 A bank's current takes its own path. Four M5 straps of each net cross its 44
 rails of that net, so the V4 cuts drop about 0.2 mV, the M5 straps 2 mV
 between the bank's M6 straps, the M5-M6 vias about 2.4 mV, M6 about 1.8 mV to
-the nearest of the bank's two M7 straps of the net, and M7 about 0.3 mV
-between the bank's M8 straps: about 6 to 7 mV in all.
+the nearest of the bank's two M7 straps of the net, and M7 about 1 mV
+between the M8 straps: about 7 to 8 mV in all.
 
 Over a bank only M6 runs east and west, because the macro blocks M1 to M4, so
 every M6 strap there is taken from the lanes' wires to banks 1 to 3. The bank
@@ -821,9 +816,12 @@ the core's M6 at the bank, and the M6 straps are 0.160 um wide rather than
 0.288. Over a bank the straps then take 6 tracks in 33.6 um rather than about
 60, and the global route of release 1.2 ends without overflow (run record
 Power recovery and clean global route). With these straps alone the sign-off
-read 14.02 mV (2.003%) on VSS at lane 0's bank 0, so the bank grid also has
-M8 straps of its own at half the mesh pitch. M8 carries no signals, so they
-leave the routing as it was.
+read 14.02 mV (2.003%) on VSS at lane 0's bank 0, so the M9 straps, the
+block's pins, stand at half the M8 pitch, which halves the M8 spans that feed
+the banks. M9 lies above every signal layer, and the placement and routing
+came out the same. Bank M8 straps of their own did the same for M7 but
+changed the placement and the routing with it (5 tracks of overflow), and
+were dropped.
 
 Three details of the layout matter:
 

@@ -17,7 +17,9 @@ add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitc
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset $strap_m6_offset
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_m8_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 3.0
+# The M9 straps are the block's pins. At half the M8 pitch they shorten the M8 spans
+# that carry the banks' current, and they add nothing below M8, where signals route.
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch [expr {$mesh_pitch / 2.0}] -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -31,21 +33,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # A bank draws about three times the current density of the logic around it, all
 # through its M4 rails, so it gets its own fine M5 straps and wide M7 straps. Over a
 # bank M6 is the only layer that runs east, so the bank's own M6 straps, at twice the
-# core's pitch, take the place of the core's there. The longer M5 spans that this
-# leaves are made up on M8, where the bank's own straps stand at half the mesh pitch
-# and shorten the M7 spans. The core M5 straps stop at the halo only on the pin edges;
-# at the top and bottom edges they run on to the bank, or the rows just outside its
-# halo lose their M5 straps.
+# core's pitch, take the place of the core's there. The core M5 straps stop at the
+# halo only on the pin edges; at the top and bottom edges they run on to the bank, or
+# the rows just outside its halo lose their M5 straps.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master \
   -halo [list $bank_grid_halo_x 0 $bank_grid_halo_x 0]
 add_pdn_stripe -grid banks -layer M5 -width $bank_m5_width -pitch $bank_m5_pitch -offset 0.5
 add_pdn_stripe -grid banks -layer M6 -width $strap_m6_width -pitch [expr {2.0 * $strap_m6_pitch}] -offset $strap_m6_offset
 add_pdn_stripe -grid banks -layer M7 -width $bank_m7_width -pitch $bank_m7_pitch -offset 1.0
-add_pdn_stripe -grid banks -layer M8 -width $mesh_width -pitch [expr {$mesh_pitch / 2.0}] -offset 1.5
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid banks -layers {M7 M8} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid banks -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
