@@ -72,15 +72,15 @@ floorplan_reject = out=$$(CHECK_STAGE=$(or $(3),floorplan) CHECK_DEF=$(1) \
   echo "$$out" | grep '^FAIL'; \
   if [ $$status -eq 0 ] || ! grep -q '$(2)' <<< "$$out"; then echo "not rejected: $(2)"; exit 1; fi
 
-# Lane 0 with bank 0 moved 4 um east, which leaves an 8 um channel, and with bank 1
-# moved 1 um north into the rows above it. A brick input pin moved 74.1 um east lies
+# Lane 0 with bank 1 moved 4 um east, which leaves an 8 um channel in front of bank 2,
+# and with bank 1 moved 1 um north into the rows above it. A brick input pin moved 74.1 um east lies
 # past the midpoint of the north edge wherever the placer put it.
 .PHONY: check-floorplan-negative
 check-floorplan-negative: $(PLACE_STAMP)
 	@mkdir -p $(CHECKS_DIR)
-	@python3 scripts/move_macro.py $(BUILD_DIR)/2_floorplan.def u_lane0.u_bank0.u_ram.u_macro 4.0 0.0 \
+	@python3 scripts/move_macro.py $(BUILD_DIR)/2_floorplan.def u_lane0.u_bank1.u_ram.u_macro 4.0 0.0 \
 	  $(CHECKS_DIR)/floorplan_channel.def
-	@$(call floorplan_reject,$(CHECKS_DIR)/floorplan_channel.def,^FAIL channel: u_lane0.u_bank0.u_ram.u_macro to u_lane0.u_bank1.u_ram.u_macro)
+	@$(call floorplan_reject,$(CHECKS_DIR)/floorplan_channel.def,^FAIL channel: u_lane0.u_bank1.u_ram.u_macro to u_lane0.u_bank2.u_ram.u_macro)
 	@python3 scripts/move_macro.py $(BUILD_DIR)/2_floorplan.def u_lane0.u_bank1.u_ram.u_macro 0.0 1.0 \
 	  $(CHECKS_DIR)/floorplan_halo.def
 	@$(call floorplan_reject,$(CHECKS_DIR)/floorplan_halo.def,^FAIL keepout: u_lane0.u_bank1.u_ram.u_macro)
