@@ -760,7 +760,7 @@ the requirements allow, and M8 and M9 carry power only.
      - M9 at every crossing
    * - M9 (pins)
      - 1.6
-     - 6
+     - 12, and VSS 3 um either side of each VSS strap
      - vertical
      -
    * - bank M5
@@ -795,8 +795,8 @@ current density ``J``, fed at both ends of a span ``L``, drops
 
 ``dV = J * p * r * L^2 / 8``
 
-at the middle of the span. For the logic this gives about 0.05 mV on M8
-(span 6 um between M9 straps), 0.7 mV on M7 (span 12 um between M8
+at the middle of the span. For the logic this gives about 0.2 mV on M8
+(span 12 um between M9 straps, 6 um on VSS), 0.7 mV on M7 (span 12 um between M8
 straps), 0.9 mV on M6 (span 10.8 um between M7 straps) and 0.3 mV on M5
 (span 5.4 um). The via arrays add about 0.8 mV at each M5-M6 crossing (two
 cuts) and under 0.1 mV at M6-M7 (28 cuts) and M7-M8 (147 cuts); the stack
@@ -816,12 +816,14 @@ the core's M6 at the bank, and the M6 straps are 0.160 um wide rather than
 0.288. Over a bank the straps then take 6 tracks in 33.6 um rather than about
 60, and the global route of release 1.2 ends without overflow (run record
 Power recovery and clean global route). With these straps alone the sign-off
-read 14.02 mV (2.003%) on VSS at lane 0's bank 0, so the M9 straps, the
-block's pins, stand at half the M8 pitch, which halves the M8 spans that feed
-the banks. M9 lies above every signal layer, and the placement and routing
-came out the same. Bank M8 straps of their own did the same for M7 but
-changed the placement and the routing with it (5 tracks of overflow), and
-were dropped.
+read 14.02 mV (2.003%) on VSS at lane 0's bank 0, much of it on the M8 spans
+between the M9 straps. The finish stage therefore adds two VSS straps on M9 in
+every 12 um, 3 um either side of each VSS strap, with their cuts to M8
+(``flow/m9_straps.tcl``), which take the VSS spans on M8 to 6 um. They go in
+after routing, on M9 and V8 alone, so the placement and the routes stay as
+they were. Done in the floorplan instead, a finer M9 pitch or bank M8 straps
+of their own changed the clock tree stage or the placement through their vias
+and left 2 to 5 tracks of overflow.
 
 Three details of the layout matter:
 
