@@ -15,7 +15,10 @@ low a wrong figure or definition.
 Findings O, L and B come from the review of the architecture. Findings P1 to
 P6 come from the review of the plan. Findings S1 to S5 come from the review
 of the definition of the 1.2 GHz speed grade (833 ps), which hunted faults
-against the budgets and at the limits.
+against the budgets and at the limits. Findings R1 to R5 come from the review
+of the recovery release (1.2), which looked for targets that contradict each
+other or the held ones, that are derived wrongly, that a move a physical
+designer would reject could meet, or whose checks cannot fail.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +259,58 @@ against the budgets and at the limits.
        block's own timing.
      - sign-off ``slack`` on the ports, the top-level read of the 833 ps
        views
+   * - R1
+     - A target of 300 scan-link hold cells rests on a cause that the records
+       rule out. The chains already run from the latest clock leaf to the
+       earliest, and about 1,500 links between leaves within 5 ps still need
+       one delay cell each. A hold margin of 0 in place of 5 ps would reach
+       the count without recovering anything.
+     - high
+     - No hold-cell target. The classes are reported with their causes, the
+       repair margins and the delay cells stay at 1.1's values, and a change
+       of the stitch is judged by shift-mode hold at FF, wire and power.
+     - the hold-cell table by class in the run record Hold cells, and the
+       sign-off's shift-mode hold
+   * - R2
+     - Lowering the layer adjustments (M2 0.30, M3 0.20) or the bank edge
+       blockages clears the overflow on the same placement and leaves
+       detailed routing the same congestion. The baselines mixed units, and
+       the ECO's incremental route had no stop.
+     - high
+     - The adjustments and blockages stay at 1.1's values. Detailed routing's
+       first iteration found M6 over the banks more crowded than M6 elsewhere,
+       so nothing was relaxed. The baselines are restated in tracks after the
+       repair, and both the route stage and the ECO stop on overflow.
+     - the route stage and the ECO (each stop seen once on an overflowing
+       layout), and the run record Power recovery and clean global route
+   * - R3
+     - The candidate RTL changes were quoted without a record, and two of
+       them add flops. The tree's total as two rows adds about 88 flops and
+       weights as carry-save rows about 168, whose area and clock power eat
+       into what they free.
+     - medium
+     - Area is reported, not targeted, and an RTL change is weighed in a
+       synthesis trial before it is taken. The radix-4 weight recode was
+       tried: 2.1% less cell area and 72 more flops, but more switching in
+       the multipliers, so the workload power did not fall and the change
+       was not taken.
+     - the run record Power recovery and clean global route, power by group
+       for each attempt
+   * - R4
+     - The floorplan check's balance rule read the chains of the placement,
+       which the clock tree stage replaces, so final chains of 600 and 880
+       flops passed every check.
+     - medium
+     - The chain rules are applied to the final layout too, and the check is
+       seen failing on a stitch with chains of 598 and 879 flops.
+     - ``check-floorplan-final`` and its negative case, in ``make signoff``
+   * - R5
+     - A surviving mutant that leaves the bar met fails nothing, so a pending
+       row for it would have to go, and one that breaks the bar fails the
+       release outside the job's fallback.
+     - low
+     - The bars are met with the locked testbench, a change that breaks one
+       is withdrawn, and a new survivor is named with its reason in the run
+       record and the README. No RTL change was taken, so the survivors are
+       those of 1.1.
+     - the sign-off's ``mutants`` check on the release run

@@ -161,3 +161,67 @@ Not done: the hold cells on bank and port inputs are what the bank's hold
 requirement and the port budgets ask for, and no change to either was tried.
 The functional class would shrink with a tree that balances gated branches
 more closely, which the tree builder did not reach.
+
+Release 1.2
+-----------
+
+The recovery release counts the hold cells of three layouts with the same
+script: 1.0 (eacee84, rebuilt, DEF identical to the release), 1.1 (a06953a)
+and 1.2 (912991c). The repair margins (5 ps) and the delay cells (HB1 to
+HB4) are those of 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Class
+     - 1.0 at 943 ps
+     - 1.1 at 833 ps
+     - 1.2 at 833 ps
+   * - hold cells
+     - 3,161
+     - 3,549
+     - 3,153
+   * - on scan links
+     - 1,104
+     - 1,515
+     - 1,269
+   * - on bank inputs
+     - 585
+     - 595
+     - 572
+   * - on port inputs
+     - 501
+     - 570
+     - 548
+   * - functional
+     - 971
+     - 869
+     - 764
+   * - links whose capture clock comes more than 10 ps after launch
+     - 14
+     - 77
+     - 9
+
+The causes of the changes:
+
+* Scan links. In 1.1 the tree spread wider (skew 62.3 ps against 35.8 ps),
+  and 77 links captured more than 10 ps after launch against 14, which added
+  about 400 cells. In 1.2 the chains are stitched area by area as the banks
+  separate them, so a chain's leaves lie closer together. Nine links capture
+  more than 10 ps late, and the class fell by 246 cells, still 165 above
+  1.0's because the leaf order and the 5 ps step are unchanged.
+* Bank inputs. The bank asks for 50 ps of hold on every input at every
+  corner, whatever the layout. With bank 0 facing the logic its write data
+  arrives over shorter wires, and the class stays near 580.
+* Port inputs. These follow the registers' clock arrival against the mean.
+  The region at the north edge added brick-port cells in 1.1, and 1.2 keeps
+  the region.
+* Functional. The gated branches of 1.2's tree arrive closer together on the
+  paths that need hold, so fewer cells pad them.
+
+The stitch was judged as R1 of the design review asks: shift-mode hold at FF,
+wire and power (run record Power recovery and clean global route). The
+shift-mode hold at FF of the sign-off was +7.7 ps in 1.2 against
++8.7 ps in 1.1, and the scan links' x length fell from 103.2 mm in 1.1 to 70.6 mm
+(608 links jumped a bank at the height of a row in 1.1, 66 in 1.2).

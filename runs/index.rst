@@ -5,7 +5,10 @@ Each row is one run of the layout flow or of the sign-off that decided
 something. Timing is from the flow's own extraction at the stage reached,
 slow corner for setup and fast corner for hold, unless the row says
 sign-off. Area is the die, with the utilization of the core after the stage.
-The records beside this file give the cause and the fix.
+From release 1.2 on, overflow is the router's count in tracks after the
+route stage's repair; the earlier rows mix units, and the record Power
+recovery and clean global route restates 1.0 and 1.1 in that unit. The
+records beside this file give the cause and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +170,58 @@ The records beside this file give the cause and the fix.
      - 2,957, cleared by detailed route
      - 0 router, 0 deck
      - 17,563 um2, 63.6%
+   * - 1.1 layout with the placer reading the router's adjustments (Power
+       recovery and clean global route)
+     - global route, stopped on overflow
+     - not timed
+     - not timed
+     - not timed
+     - 2,201 tracks
+     - not run
+     - 17,563 um2
+   * - bank 0 facing the logic, attempt 1 of the power recovery (Power
+       recovery and clean global route)
+     - sign-off power and slack, route stop bypassed
+     - +37.1 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 28 tracks
+     - 0 router
+     - 17,563 um2
+   * - and the scan chains stitched by area, attempt 2 (Power recovery and
+       clean global route)
+     - sign-off power and slack, route stop bypassed
+     - +27.5 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 1 track
+     - 0 router
+     - 17,563 um2
+   * - and the radix-4 weight recode, attempt 3 (Power recovery and clean
+       global route)
+     - sign-off power and slack, route stop bypassed
+     - +25.0 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 3 tracks
+     - 0 router
+     - 17,563 um2
+   * - bank M6 at twice the pitch, M6 straps 0.160 um (Power recovery and
+       clean global route)
+     - sign-off, failed ir (2.003% VSS), goals and record
+     - +28.9 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 17,563 um2, 63.0%
+   * - and VSS straps on M9 added after routing, the release 1.2 layout (Power
+       recovery and clean global route)
+     - sign-off, every check passed but the power goal (listed open) and the
+       views committed before the run
+     - +29.2 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 17,563 um2, 62.8%
