@@ -207,3 +207,31 @@ hold slack +8.7 ps. The project's own checks passed after it, and
 is the bank update loop of lane 1's bank 1, and the 100 worst setup
 endpoints lie in the banks, the steppers, the trees, the brick port, a
 context and the sum output, from +20.5 to +48.9 ps.
+
+Release 1.2 run
+---------------
+
+``make signoff`` ran on a fresh clone of commit d2d3ef5 (tag ``v1.2``),
+beside the project, with an empty build folder and an empty home folder, in
+24 minutes, and exited with status 0. The release bars were not used,
+because they allow nothing open and the grade's power goal is open in
+``signoff/pending``. It rebuilt the layout from the RTL; both the route stage
+and the ECO printed ``global route without overflow``, and the final DEF
+equals that of the work-tree run of commit 912991c byte for byte (sha256
+7acaef1b...66f5)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 3 s
+    PASS  slack        36 of 36 items passed, 299 s
+    PASS  power        4 of 4 items passed, 736 s
+    PASS  ir           2 of 2 items passed, 860 s
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail power_mw: 85.35 (at most 84.6) [open: ...]
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN projector (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, faults
+
+The report gives setup slack +29.2 ps, hold slack +7.7 ps and an IR drop of
+1.83%. The project's own checks passed after it, the final-layout chain check
+and its negative cases, the top-level read of the 1.2 views and their bounds
+at two slews and two loads among them. ``runs/signoff_paths.rst`` was written
+from the work-tree run of the same layout.
