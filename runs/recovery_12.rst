@@ -270,7 +270,10 @@ wire-classes``), in mm:
      - 568.7
 
 Three attempts were made, each taken through to GDS and the sign-off's
-``power`` and ``slack`` checks:
+``power`` and ``slack`` checks. They ran in working copies of the flow at the
+state that each row names, with the route stop bypassed where the global route
+still overflowed, and their layouts are not committed; the release layout is
+the commit that README names:
 
 .. list-table::
    :header-rows: 1
@@ -307,6 +310,42 @@ Three attempts were made, each taken through to GDS and the sign-off's
      - 4.12
      - 2.67
      - +29.2
+
+Power by group of each attempt (``make power-groups`` on each run's sign-off
+output)::
+
+    group                        attempt 1             attempt 2             attempt 3
+                      cells     mW      pJ  cells     mW      pJ  cells     mW      pJ
+    clock tree         1157   5.01    4.17   1157   5.29    4.41   1299   4.78    3.98
+    clock gates         202   1.15    0.96    202   1.15    0.96    202   1.20    1.00
+    registers         11163  11.07    9.22  11163  11.23    9.35  11235  11.55    9.62
+    combinational     26904   8.92    7.43  26971   8.93    7.44  24929   9.51    7.92
+    repair buffers     5058   3.53    2.94   4510   3.16    2.64   3746   2.76    2.30
+    hold cells         3844   0.56    0.46   3647   0.52    0.44   4116   0.58    0.48
+    banks                 8  31.27   26.05      8  31.24   26.02      8  31.21   25.99
+    outside banks            30.24   25.19         30.29   25.23         30.37   25.30
+
+Worst setup slack at SS by endpoint class of each attempt, in ps
+(``scripts/slack_classes.py``)::
+
+    class                              attempt 1   attempt 2   attempt 3
+    brick port registers                    39.9        27.5        25.0
+    stall: gate and bank enables            83.9        77.9        94.1
+    stepper weights (R)                     37.7        34.7        39.4
+    stepper other                          167.1       159.0       201.4
+    multiplier rows (M1)                    48.2        36.5        95.9
+    rounded product (M2)                    55.9        58.9        62.8
+    sum tree (M2)                           48.5        48.3        53.8
+    accumulator (U)                         53.6        67.9       113.0
+    contexts (I, refill)                    62.2        49.5        85.4
+    bank update (U to W)                    55.8        49.6        82.6
+    bank other                              37.1       112.9       132.7
+    brick port outputs                      98.4        79.8       125.0
+    sum output registers                    57.9        63.4        43.5
+    ray and sum outputs                    151.4       136.0       135.0
+    descriptor input                        89.5        66.1       133.8
+    register file                           50.8        64.1       100.5
+    other                                  151.4       135.7       176.9
 
 * Attempt 1 took 1.0 pJ a cycle off 1.1, from shorter wires and fewer
   upsized flops: 581 mm of wire against 637, and the registers back at 1.0's
