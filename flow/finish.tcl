@@ -5,10 +5,6 @@ set design_input $results/5_eco.odb
 set ::clock_tree_built 1
 source flow/setup_corners.tcl
 
-# VSS PINS
-source flow/m9_straps.tcl
-add_vss_straps
-
 # FINAL DATABASE
 write_db $results/6_final.odb
 write_def $results/6_final.def

@@ -58,6 +58,7 @@ set strap_m7_pitch 10.800
 set mesh_width 1.600
 set mesh_pitch 12.000
 set mesh_m8_offset 3.000          ;# clear of the banks' north and south edges
+set mesh_m9_pitch 6.000           ;# half the M8 pitch, for the banks' drop
 set bank_m5_width 0.120
 set bank_m5_pitch 2.000           ;# four straps of each net over a bank
 set bank_m7_width 0.544
