@@ -22,7 +22,7 @@ drop_stale = $(if $(wildcard $(2)),,$(shell rm -f $(BUILD_DIR)/stamps/$(1).*))
 
 SYNTH_KEY := $(call stage_key,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
 FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(LAYOUT_FILES) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl)
-PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),$(LAYOUT_FILES) flow/place.tcl flow/scan.tcl flow/pins.tcl flow/regions.tcl flow/route_layers.tcl)
+PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),$(LAYOUT_FILES) flow/place.tcl flow/scan.tcl flow/pins.tcl flow/regions.tcl flow/route_layers.tcl flow/spares.tcl)
 $(call drop_stale,synth,$(BUILD_DIR)/1_synth.v)
 $(call drop_stale,floorplan,$(BUILD_DIR)/2_floorplan.odb)
 $(call drop_stale,place,$(BUILD_DIR)/3_place.odb)

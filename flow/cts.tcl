@@ -4,6 +4,7 @@ set reports $::env(REPORTS_DIR)
 set design_input $results/3_place.odb
 source flow/setup_corners.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 set block [ord::get_db_block]
 
 # TRUNK
@@ -94,6 +95,9 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 detailed_placement
 check_placement
+
+# SPARE FLOPS
+spare_hold_clock
 
 # REPORTS
 estimate_parasitics -placement

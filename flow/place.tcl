@@ -5,6 +5,7 @@ set design_input $results/2_floorplan.odb
 source flow/setup.tcl
 source flow/scan.tcl
 source flow/route_layers.tcl
+source flow/spares.tcl
 
 # SCAN SWAP
 swap_scan_flops
@@ -12,6 +13,9 @@ swap_scan_flops
 # FIRST PLACEMENT
 source flow/regions.tcl
 global_placement -skip_io -density $place_density
+
+# SPARE CELLS
+create_spares
 
 # SCAN STITCH
 stitch_scan_chains $scan_chains $config_chain $scan_band_height $results/scan_chains.txt

@@ -250,6 +250,7 @@ proc remove_dead_buffers {} {
       if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
       set loads [llength [lsearch -all -inline -not [lmap term [$net getITerms] {$term isInputSignal}] 0]]
       if {$loads > 0} continue
+      if {[string match spare_* [$inst getName]]} continue
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
       incr removed

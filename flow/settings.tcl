@@ -77,3 +77,18 @@ set place_setup_margin 35.0
 set scan_chains 16
 set config_chain 15               ;# the chain that holds the cfg_clk flops
 set scan_band_height 4.32         ;# 16 rows, for stitching by location
+
+# SPARE CELLS
+# Groups on a grid over the core, each with every kind that a metal-only change may need.
+# The plan's section Spare cells derives the kinds, the counts and the distance bound.
+set spare_columns 6
+set spare_rows 4
+set spare_gates {INVx2 4 NAND2x1 3 NOR2x1 3 AND2x2 2 OR2x2 2 AO22x1 2 OA22x2 1 AO21x1 1 OA21x2 1 XOR2x1 1 BUFx4 1 BUFx8 1 HB2xp67 1}
+set spare_flops 2
+set spare_flop_master SDFHx1
+set spare_clock_gate_master ICGx1
+set spare_tie_master TIELOx1
+set spare_tie_fanout 12           ;# inputs on one tie cell
+set spare_group_rows 4
+set spare_bound 20.0              ;# um from any point of the core to a spare of each kind
+set spare_suffix _ASAP7_75t_L
