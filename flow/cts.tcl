@@ -70,14 +70,14 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # SCAN CHAINS BY CLOCK LEAF
-# The chains were stitched by location before the tree existed. They are stitched again over bands
-# a third of the die tall, so that each chain keeps to one region and runs from its latest clock
-# leaf to its earliest.
+# The chains were stitched by location before the tree existed. They are stitched again over
+# columns about as wide as the core over the chain count, so that each chain keeps to one stretch
+# and runs from its latest clock leaf to its earliest.
 estimate_parasitics -placement
-set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
-set scan_region_height [expr {$die_height / 3.0}]
+set core_width [ord::dbu_to_microns [[$block getCoreArea] dx]]
+set scan_column_width [expr {$core_width / $scan_chains}]
 set scan_arrival_step 5.0          ;# ps, well inside the 28 ps from a flop's clock to its QN
-restitch_scan_chains $scan_chains $config_chain $scan_band_height $scan_region_height $scan_arrival_step \
+restitch_scan_chains $scan_chains $config_chain $scan_band_height $scan_column_width $scan_arrival_step \
   $results/4_scan_chains.txt
 
 # REPAIR

@@ -71,12 +71,13 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Flops in snake order over horizontal bands, with each synchronizer's first
-# stage followed by its second, so that no chain ends on a first stage. Given the
-# banks, the order first takes the logic west of the bank rows and then each area
-# east of it that no bank separates at the height of a row, so that a link crosses
-# a bank only where the order moves to the next area.
-proc snake_units {flops band_height {banks {}}} {
+# Flops in snake order over bands, horizontal ones or, for axis y, vertical ones,
+# with each synchronizer's first stage followed by its second, so that no chain
+# ends on a first stage. Given the banks, the order first takes the logic west of
+# the bank rows and then each area east of it that no bank separates at the height
+# of a row, so that a link crosses a bank only where the order moves to the next
+# area.
+proc snake_units {flops band_height {banks {}} {axis x}} {
   set by_name {}
   foreach inst $flops { dict set by_name [$inst getName] $inst }
   set keyed {}
@@ -92,8 +93,13 @@ proc snake_units {flops band_height {banks {}}} {
     }
     lassign [$inst getLocation] x y
     set area [scan_area $x $y $banks]
-    set band [expr {int($y / $band_height)}]
-    set along [expr {$band % 2 ? -$x : $x}]
+    if {$axis eq "x"} {
+      set band [expr {int($y / $band_height)}]
+      set along [expr {$band % 2 ? -$x : $x}]
+    } else {
+      set band [expr {int($x / $band_height)}]
+      set along [expr {$band % 2 ? -$y : $y}]
+    }
     lappend keyed [list $area $band $along $name $unit]
   }
   set units {}
@@ -211,8 +217,8 @@ proc stitch_scan_chains {chains config_chain band_height report_file} {
     dict lappend domains $root $inst
   }
 
-  set compute [split_units [snake_units [dict get $domains clk] $band_height] [expr {$chains - 1}]]
-  set config [lindex [split_units [snake_units [dict get $domains cfg_clk] $band_height] 1] 0]
+  set compute [split_units [snake_units [dict get $domains clk] $band_height {} y] [expr {$chains - 1}]]
+  set config [lindex [split_units [snake_units [dict get $domains cfg_clk] $band_height {} y] 1] 0]
   set index 0
   foreach part $compute {
     if {$index == $config_chain} { incr index }
@@ -244,13 +250,13 @@ proc remove_dead_buffers {} {
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} continue
+      if {[string match spare_* [$inst getName]]} continue
       set outputs [lsearch -all -inline -not [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : ""}}] ""]
       if {[llength $outputs] != 1} continue
       set net [[lindex $outputs 0] getNet]
       if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
       set loads [llength [lsearch -all -inline -not [lmap term [$net getITerms] {$term isInputSignal}] 0]]
       if {$loads > 0} continue
-      if {[string match spare_* [$inst getName]]} continue
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
       incr removed
@@ -265,7 +271,7 @@ proc remove_dead_buffers {} {
 # block, and inside it the flops are taken leaf by leaf, from the leaf that the clock reaches last
 # to the one it reaches first. A link then never launches earlier than it captures, so the scan
 # paths need no hold cells beyond the margin. Flops on one leaf keep the fine snake order.
-proc restitch_scan_chains {chains config_chain band_height region_height arrival_step report_file} {
+proc restitch_scan_chains {chains config_chain band_height column_width arrival_step report_file} {
   set block [ord::get_db_block]
   set domains {clk {} cfg_clk {}}
   foreach inst [$block getInsts] {
@@ -287,7 +293,7 @@ proc restitch_scan_chains {chains config_chain band_height region_height arrival
   set fine_position {}
   set position 0
   foreach domain {clk cfg_clk} {
-    foreach unit [snake_units [dict get $domains $domain] $band_height] {
+    foreach unit [snake_units [dict get $domains $domain] $band_height {} y] {
       foreach inst $unit { dict set fine_position [$inst getName] [incr position] }
     }
   }
@@ -306,11 +312,13 @@ proc restitch_scan_chains {chains config_chain band_height region_height arrival
 
   # NEW LINKS
   # Over a bank only M6 runs east, so the chains take the areas that the banks separate one
-  # after the other.
+  # after the other. Inside an area they run in columns about one chain wide, because the
+  # order by clock leaf takes a chain back and forth across its stretch several times, and
+  # the block is short of horizontal tracks, not of vertical ones.
   set banks [bank_boxes]
   set report [open $report_file w]
-  set parts [split_units [snake_units [dict get $domains clk] $region_height $banks] [expr {$chains - 1}]]
-  set config [lindex [split_units [snake_units [dict get $domains cfg_clk] $region_height $banks] 1] 0]
+  set parts [split_units [snake_units [dict get $domains clk] $column_width $banks y] [expr {$chains - 1}]]
+  set config [lindex [split_units [snake_units [dict get $domains cfg_clk] $column_width $banks y] 1] 0]
   set index 0
   foreach part $parts {
     if {$index == $config_chain} { incr index }
