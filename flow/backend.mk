@@ -107,6 +107,15 @@ check-clock-tree: $(FINISH_STAMP)
 	CHECK_DEF=$(BUILD_DIR)/6_final.def CHECK_SPEF=$(BUILD_DIR)/6_final.spef \
 	  $(call pnr_run,scripts/clock_tree_check.tcl,$(BUILD_DIR)/check_clock_tree.log) | grep -E '^(PASS|FAIL|clock_tree:)'
 
+# ROUTING HEADROOM
+# A fresh global route of the final netlist and placement with every layer adjustment raised.
+PROBE_OFFSET ?= 0.05
+PROBE_DB ?= $(BUILD_DIR)/6_final.odb
+.PHONY: headroom-probe
+headroom-probe: $(FINISH_STAMP)
+	PROBE_DB=$(PROBE_DB) PROBE_OFFSET=$(PROBE_OFFSET) PROBE_REPORT=$(REPORTS_DIR)/6_final_headroom.rpt \
+	  $(call pnr_run,scripts/headroom_probe.tcl,$(BUILD_DIR)/headroom_probe.log) | grep -E '^(PASS|FAIL|headroom:)'
+
 # HOLD CELLS BY PATH CLASS
 hold-cells: $(FINISH_STAMP)
 	HOLD_REPORT=$(REPORTS_DIR)/6_final_hold_cells.rpt \

@@ -9,28 +9,29 @@ proc clear_overflow_markers {} {
   }
 }
 
-proc stop_on_overflow {stage} {
+# Tracks over the adjusted capacity and the gcell edges that carry them, from the markers.
+proc overflow_count {stage} {
   set category [[ord::get_db_block] findMarkerCategory "Global route"]
   set overflow 0
   set edges 0
   if {$category ne "NULL"} {
-    foreach marker [$category getMarkers] {
+    set markers [$category getMarkers]
+    foreach group [$category getMarkerCategories] {
+      lappend markers {*}[$group getMarkers]
+    }
+    foreach marker $markers {
       if {![regexp {congestion:(\d+)} [$marker getComment] -> tracks]} {
         error "$stage: unread congestion marker: [$marker getComment]"
       }
       incr overflow $tracks
       incr edges
     }
-    foreach group [$category getMarkerCategories] {
-      foreach marker [$group getMarkers] {
-        if {![regexp {congestion:(\d+)} [$marker getComment] -> tracks]} {
-          error "$stage: unread congestion marker: [$marker getComment]"
-        }
-        incr overflow $tracks
-        incr edges
-      }
-    }
   }
+  return [list $overflow $edges]
+}
+
+proc stop_on_overflow {stage} {
+  lassign [overflow_count $stage] overflow edges
   if {$overflow > 0} {
     error "$stage: global route overflow of $overflow tracks on $edges gcell edges"
   }

@@ -13,7 +13,11 @@ source flow/route_layers.tcl
 source flow/bank_edges.tcl
 
 # GLOBAL ROUTE
+# The first route must end without overflow too, so that a later change of the netlist has
+# tracks to take.
+clear_overflow_markers
 global_route -critical_nets_percentage 0 -congestion_iterations 100 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+stop_on_overflow "route (first global route)"
 
 # REPAIR
 set setup_margin 5.0
