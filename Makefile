@@ -187,12 +187,15 @@ power-groups:
 # The whole sign-off run on the final layout, then the project's own checks of
 # the targets that it does not measure. Every part runs, and any failure fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+# The checks run through a copy of MAKE, because a recipe line that names MAKE itself runs
+# even under make -n, and a dry run must run nothing.
 SIGNOFF_FLAGS ?=
+CHECK_MAKE = $(MAKE)
 .PHONY: signoff
 signoff: gds handoff layout-picture
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks check-clock-tree check-floorplan check-floorplan-negative \
+	$(CHECK_MAKE) -k own-checks check-clock-tree check-floorplan check-floorplan-negative \
 	  check-floorplan-final check-floorplan-final-negative check-toplevel check-toplevel-negative \
 	  check-view-bounds check-view-bounds-negative || status=1; \
 	exit $$status
