@@ -90,5 +90,5 @@ set spare_clock_gate_master ICGx1
 set spare_tie_master TIELOx1
 set spare_tie_fanout 12           ;# inputs on one tie cell
 set spare_group_rows 4
-set spare_bound 20.0              ;# um from any point of the core to a spare of each kind
+set spare_bound 32.0              ;# um, as a wire runs, from any point of the core to a spare of each kind
 set spare_suffix _ASAP7_75t_L

@@ -35,3 +35,22 @@ check-negative:
 	@$(call expect_fail,python3 scripts/vt_share.py tests/cases/checks_bad.v,^SLVT share: 62.5%)
 	@$(call expect_fail,python3 scripts/gated_flops.py tests/cases/checks_unparsed.v,connections must be by name)
 	@echo "PASS: every negative case was rejected"
+
+# SPARE CELLS
+# Both checks run, and either failing fails the target.
+.PHONY: check-spares check-spares-negative
+check-spares: $(FINISH_STAMP)
+	status=0; \
+	python3 scripts/spare_sites.py $(BUILD_DIR)/6_final.def || status=1; \
+	python3 scripts/spare_compare.py $(BUILD_DIR)/3_place.def $(BUILD_DIR)/6_final.def || status=1; \
+	exit $$status
+
+# Group c3r0, beside lane 0's bank 0, left out must break the distance bound, and a gate moved by
+# 20 sites must show. An inner group such as c1r1 can go without breaking the bound, which the
+# points beside the bank columns set.
+check-spares-negative: $(FINISH_STAMP)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call expect_fail,python3 scripts/spare_sites.py --remove-group c3r0 $(BUILD_DIR)/6_final.def,^FAIL: .* more than)
+	@python3 scripts/move_macro.py $(BUILD_DIR)/6_final.def spare_c2r2_nand2x1_0 1.08 0 $(CHECKS_DIR)/spare_moved.def > /dev/null
+	@$(call expect_fail,python3 scripts/spare_compare.py $(BUILD_DIR)/3_place.def $(CHECKS_DIR)/spare_moved.def,^FAIL: spare_c2r2_nand2x1_0: x )
+	@echo "PASS: every negative case was rejected"

@@ -2,6 +2,7 @@
 # Counts the cells that hold repair inserted (instances named hold<N>) in a layout database and
 # sorts each chain of them by the path it sits on:
 #   scan link  - driven by a flop's QN or Q and loading only scan inputs (SI)
+#   spare scan - loading the SI of a spare flop, or driven by a spare flop's QN
 #   bank input - loading a pin of a register-file bank
 #   port input - driven by an input port or its port buffer
 #   functional - every other chain
@@ -22,6 +23,10 @@ set block [ord::get_db_block]
 
 proc is_hold {inst} {
   return [regexp {^hold[0-9]+$} [$inst getName]]
+}
+
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
 }
 
 # The driver of a chain: walk back through hold cells to the first other driver.
@@ -58,10 +63,10 @@ proc chain_loads {inst} {
 }
 
 set heads {}
-set cells_by_class [dict create "scan link" 0 "bank input" 0 "port input" 0 functional 0]
-set chains_by_class [dict create "scan link" 0 "bank input" 0 "port input" 0 functional 0]
-set loads_by_class [dict create "scan link" {} "bank input" {} "port input" {} functional {}]
-set area_by_class [dict create "scan link" 0.0 "bank input" 0.0 "port input" 0.0 functional 0.0]
+set cells_by_class [dict create "scan link" 0 "spare scan" 0 "bank input" 0 "port input" 0 functional 0]
+set chains_by_class [dict create "scan link" 0 "spare scan" 0 "bank input" 0 "port input" 0 functional 0]
+set loads_by_class [dict create "scan link" {} "spare scan" {} "bank input" {} "port input" {} functional {}]
+set area_by_class [dict create "scan link" 0.0 "spare scan" 0.0 "bank input" 0.0 "port input" 0.0 functional 0.0]
 set masters {}
 set total 0
 foreach inst [$block getInsts] {
@@ -79,13 +84,20 @@ foreach inst [$block getInsts] {
   set class functional
   set all_si [expr {[llength $loads] > 0}]
   set any_bank 0
+  set spare_link [expr {$kind eq "pin" && [is_spare [$driver getInst]] && [[$driver getMTerm] getName] eq "QN"}]
   foreach load $loads {
     set master [[$load getInst] getMaster]
     if {[$master getType] eq "BLOCK"} { set any_bank 1 }
-    if {[[$load getMTerm] getName] ne "SI"} { set all_si 0 }
+    if {[[$load getMTerm] getName] ne "SI"} {
+      set all_si 0
+    } elseif {[is_spare [$load getInst]]} {
+      set spare_link 1
+    }
   }
   if {$any_bank} {
     set class "bank input"
+  } elseif {$spare_link} {
+    set class "spare scan"
   } elseif {$kind eq "port" || ($kind eq "pin" && [string match input* [[$driver getInst] getName]])} {
     set class "port input"
   } elseif {$all_si && $kind eq "pin" && [[$driver getMTerm] getName] in {QN Q}} {
