@@ -103,6 +103,7 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 include flow/backend.mk
+include flow/metal_eco.mk
 
 # CHECKS ON THE FINAL LAYOUT
 # The clock tree stage stitches the scan chains again, so their rules are held on the
@@ -197,5 +198,6 @@ signoff: gds handoff layout-picture
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECK_MAKE) -k own-checks check-clock-tree check-floorplan check-floorplan-negative \
 	  check-floorplan-final check-floorplan-final-negative check-toplevel check-toplevel-negative \
-	  check-view-bounds check-view-bounds-negative || status=1; \
+	  check-view-bounds check-view-bounds-negative check-spares check-spares-negative \
+	  headroom-probe check-metal-eco-negative check-eco-base-negative || status=1; \
 	exit $$status
