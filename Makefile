@@ -199,5 +199,6 @@ signoff: gds handoff layout-picture
 	$(CHECK_MAKE) -k own-checks check-clock-tree check-floorplan check-floorplan-negative \
 	  check-floorplan-final check-floorplan-final-negative check-toplevel check-toplevel-negative \
 	  check-view-bounds check-view-bounds-negative check-spares check-spares-negative \
-	  headroom-probe check-metal-eco-negative check-eco-base-negative || status=1; \
+	  check-spare-shift check-spare-shift-negative headroom-probe check-metal-eco-negative \
+	  check-eco-base-negative || status=1; \
 	exit $$status

@@ -46,3 +46,15 @@ check-eco-base-negative: $(FINISH_STAMP)
 	@python3 scripts/move_macro.py $(BUILD_DIR)/6_final.def spare_c2r1_invx2_0 0.054 0.0 $(CHECKS_DIR)/eco_base_moved.def
 	@$(call expect_fail,python3 scripts/base_hash.py $(ECO_BASE_HASH) $(CHECKS_DIR)/eco_base_moved.def,^FAIL base: )
 	@echo "PASS: every negative case was rejected"
+
+# CHECKS ON THE ECO LAYOUT
+# The router may move clock wires next to the patch, so the tree's insertion and skew are read
+# again, and the chain and floorplan rules are held, on the patched layout.
+.PHONY: check-eco-clock-tree check-eco-floorplan
+check-eco-clock-tree:
+	CHECK_DEF=$(ECO_DIR)/6_final.def CHECK_SPEF=$(ECO_DIR)/6_final.spef \
+	  $(call pnr_run,scripts/clock_tree_check.tcl,$(ECO_DIR)/check_clock_tree.log) | grep -E '^(PASS|FAIL|clock_tree:)'
+
+check-eco-floorplan:
+	CHECK_STAGE=final CHECK_DEF=$(ECO_DIR)/6_final.def \
+	  $(call pnr_run,scripts/check_floorplan.tcl,$(ECO_DIR)/check_final.log) | grep -E '^(PASS|FAIL|[0-9]+ passed)'

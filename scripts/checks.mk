@@ -54,3 +54,16 @@ check-spares-negative: $(FINISH_STAMP)
 	@python3 scripts/move_macro.py $(BUILD_DIR)/6_final.def spare_c2r2_nand2x1_0 1.08 0 $(CHECKS_DIR)/spare_moved.def > /dev/null
 	@$(call expect_fail,python3 scripts/spare_compare.py $(BUILD_DIR)/3_place.def $(CHECKS_DIR)/spare_moved.def,^FAIL: spare_c2r2_nand2x1_0: x )
 	@echo "PASS: every negative case was rejected"
+
+# Spare flops in shift mode, and the scan inputs that they feed; the negative case closes the
+# spare clock gates by holding scan_en at 0.
+spare_shift = CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_SPEF=$(BUILD_DIR)/6_final.spef SHIFT_SCAN_EN=$(1) \
+  $(call pnr_run,scripts/spare_shift.tcl,$(BUILD_DIR)/spare_shift_$(1).log)
+
+.PHONY: check-spare-shift check-spare-shift-negative
+check-spare-shift: $(FINISH_STAMP)
+	$(call spare_shift,1) | grep -E '^(PASS|FAIL)'
+
+check-spare-shift-negative: $(FINISH_STAMP)
+	@$(call expect_fail,$(call spare_shift,0),^FAIL spare shift: spare_.* has no clock)
+	@echo "PASS: every negative case was rejected"

@@ -46,6 +46,11 @@ if {[catch {read_spef $::env(CHECK_SPEF)} message]} {
 }
 set_propagated_clock [all_clocks]
 
+# The spare flops sit behind clock gates whose enables are tied low, so in the functional mode they
+# get no clock. scan_en at 1 opens those gates through their test enables, as a later change that
+# uses a spare flop will, and leaves the arrival at every other sink as it is.
+set_case_analysis 1 [get_ports scan_en]
+
 # CLOCK PINS
 # Every bank's read and write clock pin counts, and every register clock pin of clk. Clock gates
 # are no sinks of the tree, so a cell whose output carries a clock is left out.
@@ -72,6 +77,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
   lappend sinks $pin
 }
 set register_count [expr {[llength $sinks] - $bank_count}]
+set spare_count [llength [lsearch -all [lmap pin $sinks {get_full_name $pin}] spare_*]]
 if {$register_count == 0 || $bank_count == 0} {
   fail "found $register_count register and $bank_count bank clock pins of clk"
 }
@@ -94,7 +100,7 @@ lassign $earliest first earliest_pin
 set skew [expr {$insertion - $first}]
 
 # VERDICT
-puts [format "clock_tree: %d register and %d bank clock pins at the slow corner" $register_count $bank_count]
+puts [format "clock_tree: %d register (%d of them spare) and %d bank clock pins at the slow corner" $register_count $spare_count $bank_count]
 puts [format "clock_tree: latest %.1f ps at %s" $insertion $latest_pin]
 puts [format "clock_tree: earliest %.1f ps at %s" $first $earliest_pin]
 set failed 0
