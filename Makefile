@@ -120,12 +120,12 @@ move_scan_run = SCAN_DEF=$(BUILD_DIR)/6_final.def SCAN_RECORD=$(SCAN_CHAINS) SCA
   $(call pnr_run,scripts/move_scan_run.tcl,$(basename $(6))_move.log) | grep '^moved' \
   || (tail -20 $(basename $(6))_move.log; exit 1)
 
-# Chain 0 with 140 flops moved to chain 1, which leaves 598 and 879 flops, and chain 0
+# Chain 0 with 140 flops moved to chain 1, which leaves 602 and 882 flops, and chain 0
 # with two cfg_clk flops from chain 15.
 check-floorplan-final-negative: $(FINISH_STAMP)
 	@mkdir -p $(CHECKS_DIR)
 	@$(call move_scan_run,0,300,140,1,400,$(CHECKS_DIR)/final_balance.def)
-	@$(call floorplan_reject,$(CHECKS_DIR)/final_balance.def,^FAIL scan_balance: clk: 15 chains of 598 879 739,final)
+	@$(call floorplan_reject,$(CHECKS_DIR)/final_balance.def,^FAIL scan_balance: clk: 15 chains of 602 882 742,final)
 	@$(call move_scan_run,15,10,2,0,100,$(CHECKS_DIR)/final_domains.def)
 	@$(call floorplan_reject,$(CHECKS_DIR)/final_domains.def,^FAIL scan_chains: .*chain 0 clocks: clk cfg_clk,final)
 	@echo "PASS: every negative case was rejected"

@@ -3,16 +3,16 @@ projector,bench_backprojection_steps_per_cycle,1.979
 projector,bench_cycles,12969
 projector,bench_forward_steps_per_cycle,1.994
 projector,bench_slanted_forward_steps_per_cycle,1.855
-projector,cell_area_um2,8005.57
+projector,cell_area_um2,8083.43
 projector,core_area_um2,16454.5
 projector,die_area_um2,17563.3
 projector,excepted_endpoints,456
 projector,exceptions,7
-projector,hold_slack_ns,0.007748
+projector,hold_slack_ns,0.007597
 projector,max_delays_ns,10.833
 projector,period_ns,0.833
-projector,power_mw,85.3501
-projector,setup_slack_ns,0.029164
+projector,power_mw,84.2317
+projector,setup_slack_ns,0.035762
 projector,synth_cells,38900
-projector,timed_endpoints,59217
-projector,wire_length_um,567909
+projector,timed_endpoints,59211
+projector,wire_length_um,517419
