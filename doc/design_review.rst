@@ -18,7 +18,11 @@ of the definition of the 1.2 GHz speed grade (833 ps), which hunted faults
 against the budgets and at the limits. Findings R1 to R5 come from the review
 of the recovery release (1.2), which looked for targets that contradict each
 other or the held ones, that are derived wrongly, that a move a physical
-designer would reject could meet, or whose checks cannot fail.
+designer would reject could meet, or whose checks cannot fail. Findings E1 to
+E5 come from the review of the ECO-ready base layers (1.3), which looked for
+requirements that contradict each other or the held targets, spares that a
+metal-only change could not use, a headroom figure that a trick could meet,
+and checks that cannot fail or cannot run.
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +318,71 @@ designer would reject could meet, or whose checks cannot fail.
        record and the README. No RTL change was taken, so the survivors are
        those of 1.1.
      - the sign-off's ``mutants`` check on the release run
+   * - E1
+     - A spare flop cannot be both untouched and on the chains. Stitched
+       between two flops, its scan input and output are links that cross
+       clock leaves and take delay cells; the tree stage's hold repair
+       buffers them, a dont_touch flop stops the tree builder, and the tree
+       stage's removal of dead buffers deletes any spare gate with no load.
+     - high
+     - Separate rules. Spare gates are tied, have open outputs and are
+       dont_touch and FIRM from creation, and the dead-buffer removal skips
+       spares. Spare flops are sinks of the tree behind a clock gate whose
+       enable is tied low, on the chains, with D tied; they and their gate
+       are left free for the tree builder and held after the tree stage.
+       Delay cells on their links are a class of their own. A script
+       compares every spare between placement and the final layout.
+     - ``check-spares`` and ``check-spares-negative`` in ``make signoff``;
+       the hold-cell table by class (29 spare-scan cells)
+   * - E2
+     - The rehearsal's sign-off left out what a metal change breaks. The
+       router moves neighbouring wires and clock trunks whatever their
+       status, the frozen clock-tree item compares cells, places and sinks
+       only, nothing bounds insertion or skew, and nothing held the power
+       layers.
+     - high
+     - The rehearsal runs every group, decks and goals included, with the
+       project's clock-tree and final floorplan checks on the patched
+       layout. The ECO stage reports the nets whose wires moved, by class,
+       and errors if any shape on V7 to M9 changed, and the ECO
+       configuration freezes V7, M8, V8 and M9.
+     - the run record Metal-only ECO rehearsal
+   * - E3
+     - A headroom probe on the tree stage's database can be gamed: the
+       route stage's repair moves overflow both ways, and moving the tree
+       stage's hold repair into the route stage, or raising the flow's own
+       adjustments to the probe's values, would clear it with no margin.
+     - high
+     - The probe is a fresh global route of the final layout's netlist and
+       placement at the flow's own adjustments plus 0.05, read from the
+       flow's files, and the repair stays in the stages where 1.2 runs it.
+     - ``make headroom-probe`` in ``make signoff``: 123 tracks on 1.2, 0 on
+       1.3; run record Spare cells and routing headroom
+   * - E4
+     - The spare sizing contradicted itself and the library: seven regions
+       at 40 gates and 4 flops need 280 gates and 28 flops where the total
+       gave 80 and 8, groups of 8 flops leave points 47 um from a spare
+       flop, and the ASAP7 libraries have no 2:1 mux.
+     - medium
+     - Sizing per point and per region: a group holds 23 gates and 2 flops,
+       every point has a group within the bound and every region two
+       groups, 744 cells (1.54%) in all. An AO22 with an inverter stands for
+       a mux.
+     - the plan's section Spare cells; ``scripts/spare_sites.py``, seen
+       failing with group c3r0 removed
+   * - E5
+     - The ECO stage's refusals could never fire: a patch of connections
+       names no cell to move, while a floating spare input, a second driver
+       or a tie net into logic passed; cells could move through the stage's
+       own placement and filler commands; nothing ran the rebuild or its
+       hash check.
+     - medium
+     - The stage runs no placement, legalization, filler or resizing
+       command and checks every instance after routing. It refuses an
+       undriven pin, a second driver, a tie net on a functional pin and a
+       clock, scan or supply net, each seen once. The rehearsal starts from
+       a clean checkout whose base DEF is checked by hash, and that check is
+       seen failing on a base with one spare moved. ``allow`` lists nothing
+       for the spares, since the structure check reports nothing for them.
+     - ``check-metal-eco-negative`` and ``check-eco-base-negative`` in
+       ``make signoff``; the run record Metal-only ECO rehearsal

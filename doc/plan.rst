@@ -353,7 +353,12 @@ The design has full scan with 16 chains. Chains 0 to 14 hold the ``clk``
 flops and chain 15 the ``cfg_clk`` flops, so no chain mixes the two domains.
 The chains are stitched by location after the first placement and again
 after the clock tree, when each chain takes its flops from the latest clock
-leaf to the earliest, so that scan links need almost no hold cells. The
+leaf to the earliest, so that scan links need almost no hold cells. Both
+stitches run in vertical columns, because the block is short of horizontal
+tracks and not of vertical ones: the chains take the areas that the banks
+separate one after the other, and inside an area they run in columns about
+as wide as the core over the chain count (9.6 um), with the flops of one
+clock leaf in columns of 4.32 um. The 48 spare flops are on the chains too. The
 timing modes are ``func`` (``scan_en`` at 0) and ``shift`` (both clocks at
 10 ns, with ``scan_en`` timed from its port at 30% of the period).
 
@@ -716,6 +721,143 @@ The ray generator and the DMA launch and capture on the same spine with
 balanced latency, so the port registers are kept near the mean arrival.
 ``cfg_clk`` has a small separate tree at the southwest.
 
+Spare cells
+~~~~~~~~~~~
+
+A block that has gone to the chip takes a late change in the metal layers
+only, so that its base layers (cells, their places, taps and fill) are
+reused. The change can only use cells that are already placed, so the base
+layers carry spare cells for it.
+
+We size the spares for two kinds of change. A small fix of about 20 gates
+and 2 flops must find its spares near any point of the core, and a larger
+one of about 40 gates and 4 flops must find them inside the region that it
+touches (a lane's steppers and weights, its multipliers and adder trees, its
+bank pipes, or the register and stream ports). One group therefore holds a
+small change, and the grid puts at least two groups in every region:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Kind
+     - Per group
+     - Use
+   * - INVx2
+     - 4
+     - inversion, a buffer pair, the select inverter of a mux
+   * - NAND2x1, NOR2x1
+     - 3 each
+     - two-input gates of both senses
+   * - AND2x2, OR2x2
+     - 2 each
+     - the same without an inverter
+   * - AO22x1
+     - 2
+     - a 2:1 mux with an inverter on the select (the library has no mux)
+   * - AO21x1, OA21x2, OA22x2
+     - 1 each
+     - and-or and or-and terms
+   * - XOR2x1
+     - 1
+     - a parity or compare bit
+   * - BUFx4, BUFx8
+     - 1 each
+     - a long wire, such as one across a lane
+   * - HB2xp67
+     - 1
+     - a hold fix
+   * - SDFHx1
+     - 2
+     - flip-flops, on the scan chains
+   * - ICGx1
+     - 1
+     - the flops' clock gate, enable tied low
+   * - TIELOx1
+     - 5
+     - one for the flops and the gate's enable, four for the gate inputs
+       (at most 12 inputs each)
+
+A group holds 23 gates, 2 flops, a clock gate and 5 tie cells, 31 cells in
+four rows about 4 um wide. The grid has 6 columns and 4 rows over the core,
+at pitches of 24.0 and 28.6 um, so 24 groups hold 744 cells, 1.54% of the
+48,336 placed cells. A group whose grid point falls on a bank or its halo
+moves along its row to the nearest clear place, so column 3 stands west of
+bank 0 (x 73 to 77 um), column 4 in the channel between banks 1 and 2 and
+column 5 in the channel east of bank 3. The groups at 44 and 73 um stand at
+the two edges of the band between the bank rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Spares on the base layout
+     - Count
+     - Area (um2)
+     - Leakage at TT (uW)
+   * - gates
+     - 552
+     - 53.5
+     - 0.75
+   * - flops
+     - 48
+     - 17.5
+     - 0.13
+   * - clock gates
+     - 24
+     - 6.3
+     - 0.07
+   * - tie cells
+     - 120
+     - 5.3
+     - 0.00
+   * - all, and share of the block
+     - 744 (1.54%)
+     - 82.6 (1.02%)
+     - 0.95 (0.08% of 1.14 mW)
+
+``make check-spares`` gives the table for each kind. The spares take 0.50%
+of the core, which would take the floorplan's starting utilization from
+52.76% to 53.26%, inside the band of 52 +/- 2% that the floorplan check
+allows. The bound is
+32 um, measured as a wire runs (Manhattan) from any point of the core
+outside the banks and their halos to the centre of the nearest spare of
+each kind. The worst points, 31.3 um from a BUFx8, lie on the north and
+south edges under the columns of banks 0 and 1, where no group can stand.
+Inner points lie within about 26 um, so the bound is set by the bank
+columns: without group c3r0, beside bank 0 of lane 0, the worst point is
+36.4 um away, and without an inner group such as c1r1 the bound still
+holds.
+
+The spares are created by the flow after the first global placement, not
+instantiated in the RTL. The RTL then stays that of release 1.0, the
+locked testbench and its coverage see no cell they cannot exercise, and
+the groups go where the floorplan has room rather than where synthesis put
+a module. The flow's rules for them:
+
+* Spare gates have every input on a tie net of their group and their
+  outputs open. They are dont_touch and FIRM from creation, so no repair,
+  legalization, buffer removal or ECO sizes, buffers, moves or removes
+  them; the tree stage's removal of dead buffers skips spare cells.
+* Spare flops are sinks of the tree behind their group's clock gate, whose
+  enable is tied low and whose test enable is ``scan_en``, so using one
+  later changes no cell, place or sink of the clock tree. Their D inputs
+  are tied. They are stitched into the chains with the other flops, so the
+  chain rules hold and shift tests them. They and their gate stay free of
+  dont_touch until the tree is built, since the tree builder will not
+  connect a dont_touch sink, and are dont_touch from the end of the tree
+  stage. Delay cells on their links are counted as their own hold-cell
+  class (29 cells).
+* ``make check-spares`` compares every spare between the placement and the
+  final layout: master, place, orientation and the source of each input.
+  A flop's scan input and the clock gate's clock pin are set by the tree
+  stage and are checked for their kind of source only.
+
+Two sign-off checks cannot take the spare flops (see ``signoff/pending``).
+The equivalence leaves the next state of 15 of them undecided, and the
+timing gives them no clock in shift mode, although there ``scan_en`` opens
+their gate. ``make equiv`` and ``make check-spare-shift`` stand in.
+
 Power grid
 ----------
 
@@ -760,7 +902,7 @@ the requirements allow, and M8 and M9 carry power only.
      - M9 at every crossing
    * - M9 (pins)
      - 1.6
-     - 12, and VSS 3 um either side of each VSS strap
+     - 6
      - vertical
      -
    * - bank M5
@@ -795,8 +937,8 @@ current density ``J``, fed at both ends of a span ``L``, drops
 
 ``dV = J * p * r * L^2 / 8``
 
-at the middle of the span. For the logic this gives about 0.2 mV on M8
-(span 12 um between M9 straps, 6 um on VSS), 0.7 mV on M7 (span 12 um between M8
+at the middle of the span. For the logic this gives under 0.1 mV on M8
+(span 6 um between M9 straps), 0.7 mV on M7 (span 12 um between M8
 straps), 0.9 mV on M6 (span 10.8 um between M7 straps) and 0.3 mV on M5
 (span 5.4 um). The via arrays add about 0.8 mV at each M5-M6 crossing (two
 cuts) and under 0.1 mV at M6-M7 (28 cuts) and M7-M8 (147 cuts); the stack
@@ -817,13 +959,13 @@ the core's M6 at the bank, and the M6 straps are 0.160 um wide rather than
 60, and the global route of release 1.2 ends without overflow (run record
 Power recovery and clean global route). With these straps alone the sign-off
 read 14.02 mV (2.003%) on VSS at lane 0's bank 0, much of it on the M8 spans
-between the M9 straps. The finish stage therefore adds two VSS straps on M9 in
-every 12 um, 3 um either side of each VSS strap, with their cuts to M8
-(``flow/m9_straps.tcl``), which take the VSS spans on M8 to 6 um. They go in
-after routing, on M9 and V8 alone, so the placement and the routes stay as
-they were. Done in the floorplan instead, a finer M9 pitch or bank M8 straps
-of their own changed the clock tree stage or the placement through their vias
-and left 2 to 5 tracks of overflow.
+between the M9 straps. Release 1.2 therefore added VSS straps on M9 after
+routing, by a script of its own. From release 1.3 the grid generator lays
+the M9 straps of both rails at 6 um, half the M8 pitch, so the grid is
+defined in one place and VDD gets the same short M8 spans. M9 and V8 carry
+no signal, so the change reaches no placement or route through the
+router's resources. The sign-off reads 12.3 mV (1.76%) on VDD and 12.8 mV
+(1.83%) on VSS (work-tree run of 9e6b058).
 
 Three details of the layout matter:
 
