@@ -225,3 +225,49 @@ wire and power (run record Power recovery and clean global route). The
 shift-mode hold at FF of the sign-off was +7.7 ps in 1.2 against
 +8.7 ps in 1.1, and the scan links' x length fell from 103.2 mm in 1.1 to 70.6 mm
 (608 links jumped a bank at the height of a row in 1.1, 66 in 1.2).
+
+Release 1.3
+-----------
+
+Release 1.3 adds 48 spare flops to the chains and stitches both orders in
+vertical columns (run record Spare cells and routing headroom). The spare
+flops' links form a class of their own. Counted by ``make hold-cells`` on
+the final database of the work-tree run of 9e6b058:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - 1.2
+     - 1.3
+   * - scan links
+     - 1,269
+     - 1,025
+   * - spare-flop scan links
+     - none
+     - 29, in 23 chains
+   * - bank inputs
+     - 572
+     - 721
+   * - port inputs
+     - 548
+     - 483
+   * - functional
+     - 764
+     - 1,290
+   * - all
+     - 3,153
+     - 3,548
+
+The scan links fell by 244 cells: a column of 9.6 um holds fewer clock
+leaves than the band of 1.2, so fewer links run between leaves. The spare
+flops' links need about one delay cell a link where the next flop's branch
+arrives later. The functional class rose by 526. Its worst paths at FF run
+between registers of one lane behind different clock gates, the capture
+branch about 30 ps after the launch branch (the worst is
+``u_lane1.u_stepper.s_context`` to ``u_lane1.gen_stage[1].step_q[3]``, +18.8
+ps with its cell). The tree is rebuilt on the new placement by the same
+settings, and the repair margins and delay cells are those of 1.2; the tree
+was not tuned to take them back. The shift-mode hold at FF of the sign-off
+is +7.6 ps, against +7.7 ps in 1.2.

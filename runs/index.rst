@@ -5,9 +5,11 @@ Each row is one run of the layout flow or of the sign-off that decided
 something. Timing is from the flow's own extraction at the stage reached,
 slow corner for setup and fast corner for hold, unless the row says
 sign-off. Area is the die, with the utilization of the core after the stage.
-From release 1.2 on, overflow is the router's count in tracks after the
-route stage's repair; the earlier rows mix units, and the record Power
-recovery and clean global route restates 1.0 and 1.1 in that unit. The
+From release 1.2 on, overflow is the router's count in tracks over the
+adjusted capacity after the route stage's repair (``GRT-9010``); the earlier
+rows mix units, and the record Power recovery and clean global route
+restates 1.0 and 1.1 in that unit. The 1.3 rows add the first route and the
+headroom probe, in tracks too. The
 records beside this file give the cause and the fix.
 
 .. list-table::
@@ -19,7 +21,7 @@ records beside this file give the cause and the fix.
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
-     - Overflow (gcells)
+     - Overflow (tracks from 1.2 on)
      - DRC
      - Area
    * - first placement, before the setup repair (Placement)
@@ -225,3 +227,48 @@ records beside this file give the cause and the fix.
      - 0
      - 0 router, 0 deck
      - 17,563 um2, 62.8%
+   * - A1: spare groups and the M9 grid of both rails (Spare cells and
+       routing headroom)
+     - route stage, stopped on overflow after the repair
+     - +19.4
+     - 0
+     - +6.6
+     - 0 first, 8 after the repair, probe 133
+     - not run
+     - 17,563 um2
+   * - A2: and the placer's routability target at 0.92 (Spare cells and
+       routing headroom)
+     - route stage, stopped on overflow after the repair
+     - +8.7
+     - 0
+     - +7.9
+     - 0 first, 4 after the repair, probe 169
+     - not run
+     - 17,563 um2
+   * - A3: A1 with the band between the bank rows at 50% (Spare cells and
+       routing headroom)
+     - route stage, stopped on overflow after the repair
+     - -5.4
+     - not kept
+     - +7.1
+     - 66 first, 63 after the repair, probe 2,668
+     - not run
+     - 17,563 um2
+   * - A4: A1 with the post-tree stitch in columns (Spare cells and routing
+       headroom)
+     - route stage, stopped on overflow after the repair
+     - +14.2
+     - 0
+     - +7.7
+     - 1 first, 5 after the repair, probe 58
+     - not run
+     - 17,563 um2
+   * - A5: both stitches in columns, the release 1.3 layout (Spare cells and
+       routing headroom)
+     - sign-off, open only the two tool rows for the spare flops
+     - +35.8 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0 first, 0 after the repair, probe 0
+     - 0 router, 0 deck
+     - 17,563 um2, 63.3%
