@@ -789,32 +789,103 @@ the two edges of the band between the bank rows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 24 14 18 22 22
 
-   * - Spares on the base layout
+   * - Kind
      - Count
      - Area (um2)
      - Leakage at TT (uW)
-   * - gates
-     - 552
-     - 53.5
-     - 0.75
-   * - flops
+     - Farthest point (um)
+   * - INVx2
+     - 96
+     - 5.60
+     - 0.097
+     - 29.9
+   * - NAND2x1
+     - 72
+     - 6.30
+     - 0.061
+     - 29.8
+   * - NOR2x1
+     - 72
+     - 6.30
+     - 0.058
+     - 29.9
+   * - AND2x2
      - 48
-     - 17.5
-     - 0.13
-   * - clock gates
+     - 4.20
+     - 0.070
+     - 30.5
+   * - OR2x2
+     - 48
+     - 4.20
+     - 0.071
+     - 30.1
+   * - AO22x1
+     - 48
+     - 6.30
+     - 0.051
+     - 30.5
+   * - OA22x2
      - 24
-     - 6.3
-     - 0.07
-   * - tie cells
+     - 3.50
+     - 0.044
+     - 30.8
+   * - AO21x1
+     - 24
+     - 2.10
+     - 0.028
+     - 30.6
+   * - OA21x2
+     - 24
+     - 2.45
+     - 0.040
+     - 30.6
+   * - XOR2x1
+     - 24
+     - 4.20
+     - 0.054
+     - 30.5
+   * - BUFx4
+     - 24
+     - 2.45
+     - 0.056
+     - 30.3
+   * - BUFx8
+     - 24
+     - 4.20
+     - 0.113
+     - 31.3
+   * - HB2xp67
+     - 24
+     - 1.75
+     - 0.009
+     - 30.3
+   * - SDFHx1
+     - 48
+     - 17.50
+     - 0.125
+     - 30.0
+   * - ICGx1
+     - 24
+     - 6.30
+     - 0.074
+     - 29.7
+   * - TIELOx1
      - 120
-     - 5.3
-     - 0.00
-   * - all, and share of the block
-     - 744 (1.54%)
-     - 82.6 (1.02%)
-     - 0.95 (0.08% of 1.14 mW)
+     - 5.25
+     - 0.000
+     - 29.9
+   * - all
+     - 744, 1.54% of 48,336
+     - 82.58, 1.02% of 8,083
+     - 0.952, 0.08% of 1.14 mW
+     - 31.3
+
+The figures are those of ``make check-spares`` on the base layout (the
+work-tree run of 9e6b058). Leakage is the state average of the LVT typical
+library, the sign-off's power corner, and the last column is the largest
+distance from a point of the core to a spare of that kind.
 
 ``make check-spares`` gives the table for each kind. The spares take 0.50%
 of the core, which would take the floorplan's starting utilization from
