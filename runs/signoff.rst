@@ -235,3 +235,42 @@ The report gives setup slack +29.2 ps, hold slack +7.7 ps and an IR drop of
 and its negative cases, the top-level read of the 1.2 views and their bounds
 at two slews and two loads among them. ``runs/signoff_paths.rst`` was written
 from the work-tree run of the same layout.
+
+Release 1.3 run
+---------------
+
+``make signoff`` ran on a fresh clone of commit 7cead4c (tag ``v1.3``),
+beside the project, with an empty build folder and an empty home folder, in
+27 minutes, and exited with status 0. It rebuilt the layout from the RTL; the
+route stage printed ``global route without overflow`` for its first route and
+after the repair, and the final DEF equals that of the work-tree run of
+commit 9e6b058 byte for byte (sha256 33d3fa2d...e010)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 3 s
+    PASS  structure    7 of 7 items passed, 88 s
+    OPEN  equiv        5 of 6 items passed, 290 s
+            error registers: 15 of 11194 registers' next states are undecided: spare_c0r0_sdfhx1_0, ...
+    PASS  slack        36 of 36 items passed, 335 s
+    PASS  gatesim      22 of 22 items passed, 762 s
+    PASS  rtl          7 of 7 items passed, 839 s
+    PASS  power        4 of 4 items passed, 892 s
+    PASS  ir           2 of 2 items passed, 983 s
+    OPEN  constrained  17 of 19 items passed, 1144 s
+            fail endpoints/shift: 15 endpoints are unconstrained: u_brick_port.brick_write_data[117]$_DFF_P_/SI, ...
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN projector (not signed off): 28 passed; open: equiv, constrained; not applicable: frozen, antenna, levels, faults
+
+The report gives setup slack +35.8 ps, hold slack +7.6 ps, 84.23 mW of
+workload power (the goal of 84.6 mW met) and an IR drop of 1.83%. The two
+open checks are those of the ``tool:`` rows in ``signoff/pending``: the
+undecided registers are spare flops, and the unconstrained endpoints are the
+scan inputs after spare flops, which the sign-off's timing leaves unclocked.
+The project's own checks passed after it, among them the headroom probe (0
+tracks), the spare checks and their negative cases, the spare flops' shift
+timing (48 clocked, worst hold +17.3 ps on the 15 scan inputs after them),
+the ECO stage's refusals, the base hash check and its negative case, the
+clock tree (297.6 ps, 43.2 ps) and the top-level read of the 1.3 views.
+``runs/signoff_paths.rst`` was written from the work-tree run of the same
+layout.
