@@ -1,0 +1,141 @@
+Metal-only ECO rehearsal
+========================
+
+The rehearsal shows that a metal-only change can be made on the base layers
+of release 1.3 and signed off. It is recorded and not released. The patch
+is functionally neutral: it puts spare buffers and a spare inverter pair
+into existing nets in regions far apart, so that every step of a real
+change runs without changing what the block does.
+
+The patch
+---------
+
+``eco/rehearsal.patch`` disconnects a load from its net, connects it to the
+output of one spare or a pair, and connects the spare's input, cut from its
+tie net, to the original net. Each load was chosen with setup slack to
+spare on the base and each spare from the nearest group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Region
+     - Load (net)
+     - Spare
+   * - beside the banks, lane 1 bank 2 pipe
+     - ``u_lane1.u_bank2.m2_voxel[10]`` D (``_41067_``)
+     - ``spare_c4r2_bufx4_0``
+   * - lane 0 datapath, multiplier row
+     - ``u_lane0.u_bank3.u_mul.sum_row[0]`` D (``_17194_``)
+     - ``spare_c2r1_invx2_0`` and ``_1`` in series
+   * - west port, ray data
+     - ``_69731_`` B2 (``net229``, after the port buffer)
+     - ``spare_c0r2_bufx4_0``
+   * - north port, brick input valid
+     - ``_71150_`` B (``net130``, after the port buffer)
+     - ``spare_c2r3_bufx4_0``
+
+The run
+-------
+
+A fresh clone of commit 7cead4c (tag ``v1.3``) beside the project, with an
+empty build folder and an empty home folder, first ran ``make signoff``
+(the release run, see the README). In the same clone, ``make metal-eco``
+checked the base DEF against ``eco/base_layers.sha256`` (``PASS base``),
+ran the stage and wrote the GDS, then ``signoff run
+signoff/projector_eco.toml --record --out build/signoff_eco`` judged the
+rehearsal layout, and ``make check-eco-clock-tree check-eco-floorplan``
+ran the project's checks on it. The three took 20 minutes.
+
+From the stage's log (``build/eco/rehearsal/metal_eco.log``)::
+
+    eco: patch eco/rehearsal.patch accepted, 28 changes on 13 nets
+    eco: 13 nets routed again
+    eco: global route without overflow
+    eco: detailed route left 0 violations
+    eco: 99610 instances and 862 shapes on V7 to M9 unchanged
+    eco: wires changed on 13 patch nets, 0 clock nets and 0 other signal nets
+    eco: routing check of the ECO database 0 violations
+
+The router moved no wire of a clock net and no other signal net; the 13
+nets are the four original nets, the five new ones and the four tie nets
+that the spare inputs left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base (release run)
+     - Rehearsal
+   * - sign-off verdict
+     - OPEN, equiv and constrained under their tool rows
+     - OPEN, equiv and constrained under the same rows
+   * - frozen: cells added, removed, resized, moved
+     - not applicable
+     - 0, 0, 0, 0 (10 of 10 items passed)
+   * - frozen: nets rerouted
+     - not applicable
+     - 13
+   * - incremental global route
+     - not applicable
+     - no overflow
+   * - worst setup (SS) and hold (FF), sign-off
+     - +35.8 ps, +7.6 ps
+     - +35.8 ps, +7.6 ps
+   * - clock insertion and skew at SS, the project's check
+     - 297.6 ps, 43.2 ps
+     - 297.6 ps, 43.2 ps
+   * - DRC and router markers
+     - 0, 0
+     - 0, 0
+   * - workload power
+     - 84.23 mW
+     - 84.23 mW
+   * - final floorplan check (chains, pins, layers)
+     - 46 passed
+     - 46 passed
+
+The moved loads lost setup slack and gained hold slack as the inserted
+cells' delay suggests (the stage's own report, worst of both corners):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Load
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - bank 2 pipe register
+     - 686.5 to 654.3
+     - 21.0 to 36.8
+   * - multiplier row
+     - 537.4 to 488.9
+     - 68.3 to 88.2
+   * - west port
+     - 224.0 to 184.1
+     - 22.7 to 41.4
+   * - north port
+     - 138.9 to 94.9
+     - 25.5 to 46.3
+
+The sign-off ran every group, the decks and the goals included, with
+``[frozen]`` keeping base layers, clock tree, pins, pin order, outline and
+ports, and freezing V7, M8, V8 and M9. ``runs/signoff.csv`` holds the
+rehearsal's figures under ``projector-eco`` from this run; the record check
+had nothing to compare against before it.
+
+What failed or was not checked
+------------------------------
+
+* The two open checks are those of the base, under the same ``tool:`` rows
+  of ``signoff/pending``, which cover both configurations.
+* The stage counts every net on a scan input as a scan net and refuses to
+  touch it, 12,299 nets in all. Most flop outputs feed their chain's next
+  scan input as well as logic, so a patch cannot add a load to such a net
+  without first moving the scan link. The rehearsal's nets were chosen
+  around that.
+* The stage lifts dont_touch from the spare cells and tie nets that the
+  patch names for the change and sets it again afterwards.
+* The clock wires were not held as special wires; the stage's report and
+  the clock-tree check show that none moved.
