@@ -549,6 +549,8 @@ One change was tried and not taken:
        rose from 30.29 to 30.37 mW, so the change was withdrawn
 
 The freeze stands again from release 1.2, with the RTL of release 1.0.
+Release 1.3 keeps it: its spare cells are created by the flow rather than
+by a spare-cell module in the RTL (section Spare cells).
 
 Macros
 ~~~~~~

@@ -272,3 +272,13 @@ records beside this file give the cause and the fix.
      - 0 first, 0 after the repair, probe 0
      - 0 router, 0 deck
      - 17,563 um2, 63.3%
+   * - metal-only ECO rehearsal on the 1.3 base, not released (Metal-only
+       ECO rehearsal)
+     - sign-off of the ECO configuration, open only the two tool rows;
+       frozen passed (0 cells added or moved, 13 nets rerouted)
+     - +35.8 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0 in the incremental route
+     - 0 router, 0 deck
+     - 17,563 um2, 63.3%
