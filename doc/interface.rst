@@ -239,7 +239,8 @@ writes, and so do read-only registers.
    * - 0x1C
      - ``ERRORS``
      - RW1C
-     - bit 0 ``BUSY_COMMAND``, bit 1 ``BAD_COMMAND``, bit 2 ``FRAMING``
+     - bit 0 ``BUSY_COMMAND``, bit 1 ``BAD_COMMAND``, bit 2 ``FRAMING``,
+       bit 3 ``SATURATED``
 
 Status bits:
 
@@ -261,6 +262,21 @@ Error bits are sticky and are cleared by writing 1:
   is ignored.
 * ``FRAMING``: a load beat carried ``tlast`` before beat 511, or beat 511
   came without it.
+* ``SATURATED``: a backprojection update in either lane wrote a clamped
+  voxel, that is, the 33-bit total of the old voxel and the rounded product
+  lay outside the signed 32-bit range and the limit was written. An update
+  that lands exactly on a limit does not set it, and neither do brick
+  loads or forward steps. Firmware reads it to learn that the brick is no
+  longer the exact transpose of the forward projection.
+
+The latency of ``SATURATED`` is two cycles of ``clk``. A register access
+acts on the compute side at one clock edge, where the read data register
+loads or the write takes effect. If a bank's write register takes a
+clamped word at edge n, every read that acts at edge n+2 or later returns
+the bit set, until it is cleared. For firmware, bit 3 covers every update
+that was written before ``STATUS`` reads ``IDLE``. A write of 1 that acts
+at edge n or n+1 does not remove that clamp, and the bit reads as set after
+it. A write of 1 that acts at edge n+2 or later clears it.
 
 ``STEPS`` counts real steps (the clipped counts of the accepted
 descriptors), ``SEGMENTS`` counts descriptors whose last step has left the
@@ -348,7 +364,8 @@ While the synchronized compute reset is asserted:
   ``brick_out_tvalid`` are low, so no stream accepts or presents a
   transfer.
 * Every context, queue, pipeline stage, FIFO, counter, command and the
-  ``CONTROL`` and ``ERRORS`` registers return to their reset values. Bank
+  ``CONTROL`` and ``ERRORS`` registers return to their reset values
+  (``SATURATED`` included). Bank
   contents are kept, but a backprojection in flight leaves them partly
   updated. A load or unload in flight ends without ``tlast``, so the DMA must
   be reset with the engine.
@@ -364,6 +381,8 @@ While the synchronized compute reset is asserted:
 While the synchronized configuration reset is asserted:
 
 * ``cfg_ack`` is low and ``cfg_rdata`` is zero. The port takes no request.
+* The registers keep their values. ``SATURATED`` stays set until a write of
+  1 or ``rst_n`` clears it.
 * The compute side and the streams run on. An access that had been passed
   to the compute side before the reset is completed there exactly once.
 * After the reset, a request with ``cfg_req`` high is taken as new if

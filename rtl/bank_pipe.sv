@@ -21,7 +21,8 @@ module bank_pipe (
   output logic [63:0] read_data,
   output logic [43:0] sum_row,
   output logic [43:0] carry_row,
-  output logic        hazard
+  output logic        hazard,
+  output logic        saturating
 );
 
   // A0 REGISTERS
@@ -304,5 +305,28 @@ module bank_pipe (
   assign base = u_base_from_w ? w_data[31:0] : u_base;
   assign total = {base[31], base} + {rounded_product[31], rounded_product};
   assign saturated = (total[32] != total[31]) ? {total[32], {31{!total[32]}}} : total[31:0];
+
+  // CLAMP FLAG
+  // Loaded with W, under an enable of its own that equals W's, from the
+  // update that W takes: a brick write loads it clear, whatever total the
+  // adder still holds from the last update. w_pending marks the cycle after
+  // each load, so the flag counts once for each word written. The flag sits
+  // beside the bank pipe, and the tap on the total is the only load that it
+  // adds to the U-stage loop.
+  logic clamp_flag;
+  logic clamp_clk;
+
+  clock_gate u_clamp_gate (
+    .clk        (clk),
+    .enable     (w_load),
+    .test_enable(scan_en),
+    .gated_clk  (clamp_clk)
+  );
+
+  always_ff @(posedge clamp_clk) begin
+    clamp_flag <= !brick_write & (total[32] != total[31]);
+  end
+
+  assign saturating = clamp_flag & w_pending;
 
 endmodule

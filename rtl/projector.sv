@@ -108,6 +108,7 @@ module projector (
   logic [6:0]        brick_address;
   logic [127:0]      brick_write_data;
   logic [1:0][127:0] brick_read_data;
+  logic [1:0]        lane_saturating;
 
   projector_lane #(.LANE(0)) u_lane0 (
     .clk             (clk),
@@ -129,7 +130,8 @@ module projector (
     .brick_odd_row   (brick_odd_row),
     .brick_address   (brick_address),
     .brick_write_data(brick_write_data),
-    .brick_read_data (brick_read_data[0])
+    .brick_read_data (brick_read_data[0]),
+    .saturating      (lane_saturating[0])
   );
 
   projector_lane #(.LANE(1)) u_lane1 (
@@ -152,7 +154,8 @@ module projector (
     .brick_odd_row   (brick_odd_row),
     .brick_address   (brick_address),
     .brick_write_data(brick_write_data),
-    .brick_read_data (brick_read_data[1])
+    .brick_read_data (brick_read_data[1]),
+    .saturating      (lane_saturating[1])
   );
 
   // STALL
@@ -257,6 +260,7 @@ module projector (
     .stall         (stall),
     .busy_command  (busy_command),
     .framing       (framing),
+    .saturating    (|lane_saturating),
     .halt          (halt),
     .command_load  (command_load),
     .command_unload(command_unload),

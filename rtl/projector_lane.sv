@@ -23,7 +23,8 @@ module projector_lane
   input  logic         brick_odd_row,
   input  logic [6:0]   brick_address,
   input  logic [127:0] brick_write_data,
-  output logic [127:0] brick_read_data
+  output logic [127:0] brick_read_data,
+  output logic         saturating
 );
 
   typedef struct packed {
@@ -233,6 +234,7 @@ module projector_lane
   logic [3:0][43:0]  sum_rows;
   logic [3:0][43:0]  carry_rows;
   logic [3:0]        bank_hazard;
+  logic [3:0]        bank_saturating;
 
   assign brick_write_bank = brick_write ? (brick_odd_row ? 4'b1100 : 4'b0011) : 4'b0000;
   assign brick_read_bank = brick_read ? (brick_odd_row ? 4'b1100 : 4'b0011) : 4'b0000;
@@ -259,7 +261,8 @@ module projector_lane
     .read_data        (bank_read_data[0]),
     .sum_row          (sum_rows[0]),
     .carry_row        (carry_rows[0]),
-    .hazard           (bank_hazard[0])
+    .hazard           (bank_hazard[0]),
+    .saturating       (bank_saturating[0])
   );
 
   bank_pipe u_bank1 (
@@ -284,7 +287,8 @@ module projector_lane
     .read_data        (bank_read_data[1]),
     .sum_row          (sum_rows[1]),
     .carry_row        (carry_rows[1]),
-    .hazard           (bank_hazard[1])
+    .hazard           (bank_hazard[1]),
+    .saturating       (bank_saturating[1])
   );
 
   bank_pipe u_bank2 (
@@ -309,7 +313,8 @@ module projector_lane
     .read_data        (bank_read_data[2]),
     .sum_row          (sum_rows[2]),
     .carry_row        (carry_rows[2]),
-    .hazard           (bank_hazard[2])
+    .hazard           (bank_hazard[2]),
+    .saturating       (bank_saturating[2])
   );
 
   bank_pipe u_bank3 (
@@ -334,10 +339,12 @@ module projector_lane
     .read_data        (bank_read_data[3]),
     .sum_row          (sum_rows[3]),
     .carry_row        (carry_rows[3]),
-    .hazard           (bank_hazard[3])
+    .hazard           (bank_hazard[3]),
+    .saturating       (bank_saturating[3])
   );
 
   assign hazard = |bank_hazard;
+  assign saturating = |bank_saturating;
 
   // BRICK READ DATA
   logic brick_a0;
