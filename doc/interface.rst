@@ -269,14 +269,15 @@ Error bits are sticky and are cleared by writing 1:
   loads or forward steps. Firmware reads it to learn that the brick is no
   longer the exact transpose of the forward projection.
 
-The latency of ``SATURATED`` is two cycles of ``clk``. A register access
+The latency of ``SATURATED`` is one cycle of ``clk``. A register access
 acts on the compute side at one clock edge, where the read data register
 loads or the write takes effect. If a bank's write register takes a
-clamped word at edge n, every read that acts at edge n+2 or later returns
+clamped word at edge n, every read that acts at edge n+1 or later returns
 the bit set, until it is cleared. For firmware, bit 3 covers every update
 that was written before ``STATUS`` reads ``IDLE``. A write of 1 that acts
-at edge n or n+1 does not remove that clamp, and the bit reads as set after
-it. A write of 1 that acts at edge n+2 or later clears it.
+at edge n, the edge at which the clamped word is taken, does not remove
+that clamp, and the bit reads as set after it. A write of 1 that acts at
+edge n+1 or later clears it.
 
 ``STEPS`` counts real steps (the clipped counts of the accepted
 descriptors), ``SEGMENTS`` counts descriptors whose last step has left the

@@ -22,7 +22,8 @@ module bank_pipe (
   output logic [43:0] sum_row,
   output logic [43:0] carry_row,
   output logic        hazard,
-  output logic        saturating
+  input  logic        saturated_clear,
+  output logic        clamp_seen
 );
 
   // A0 REGISTERS
@@ -307,26 +308,31 @@ module bank_pipe (
   assign saturated = (total[32] != total[31]) ? {total[32], {31{!total[32]}}} : total[31:0];
 
   // CLAMP FLAG
-  // Loaded with W, under an enable of its own that equals W's, from the
-  // update that W takes: a brick write loads it clear, whatever total the
-  // adder still holds from the last update. w_pending marks the cycle after
-  // each load, so the flag counts once for each word written. The flag sits
-  // beside the bank pipe, and the tap on the total is the only load that it
-  // adds to the U-stage loop.
+  // Set when W takes an update whose total was clamped, from the update
+  // itself: a brick write never sets it, whatever total the adder still
+  // holds from the last update. It stays set until a write of 1 to ERRORS
+  // bit 3 or the reset, and a set wins over a clear in the same cycle. The
+  // flag sits beside the bank pipe, and the tap on the total is the only
+  // load that it adds to the U-stage loop. The reset only opens its clock
+  // gate, because no W load comes while the reset is asserted, so the flag
+  // loads 0 then.
+  logic clamped;
   logic clamp_flag;
   logic clamp_clk;
 
+  assign clamped = w_load & !brick_write & (total[32] != total[31]);
+
   clock_gate u_clamp_gate (
     .clk        (clk),
-    .enable     (w_load),
+    .enable     (rst | clamped | saturated_clear),
     .test_enable(scan_en),
     .gated_clk  (clamp_clk)
   );
 
   always_ff @(posedge clamp_clk) begin
-    clamp_flag <= !brick_write & (total[32] != total[31]);
+    clamp_flag <= clamped;
   end
 
-  assign saturating = clamp_flag & w_pending;
+  assign clamp_seen = clamp_flag;
 
 endmodule

@@ -35,7 +35,8 @@ module cfg_port
   input  logic        stall,
   input  logic        busy_command,
   input  logic        framing,
-  input  logic        saturating,
+  input  logic        saturated,
+  output logic        saturated_clear,
 
   // CONTROL
   output logic        halt,
@@ -265,26 +266,9 @@ module cfg_port
   end
 
   // SATURATED
-  // ERRORS bit 3 takes the OR of the bank pipes' clamp flags. It has a
-  // clock gate of its own, open for a set, a clear or the reset: in an open
-  // cycle the reset clears it, else a set wins over a clear. cfg_rst does
-  // not touch it.
-  logic error_saturated;
-  logic saturated_clear;
-  logic saturated_clk;
-
+  // ERRORS bit 3 is the OR of the bank pipes' clamp flags, which a write
+  // of 1 clears.
   assign saturated_clear = write_errors & copy_wdata[3];
-
-  clock_gate u_saturated_gate (
-    .clk        (clk),
-    .enable     (rst | saturating | saturated_clear),
-    .test_enable(scan_en),
-    .gated_clk  (saturated_clk)
-  );
-
-  always_ff @(posedge saturated_clk) begin
-    error_saturated <= !rst & saturating;
-  end
 
   // COUNTERS
   // Events are registered once before counting to keep the stall net and
@@ -373,7 +357,7 @@ module cfg_port
       REG_STEPS[5:2]:    read_value = steps;
       REG_STALLS[5:2]:   read_value = stalls;
       REG_SEGMENTS[5:2]: read_value = segments;
-      REG_ERRORS[5:2]:   read_value = {28'b0, error_saturated, errors};
+      REG_ERRORS[5:2]:   read_value = {28'b0, saturated, errors};
       default:           read_value = '0;
     endcase
   end

@@ -108,7 +108,8 @@ module projector (
   logic [6:0]        brick_address;
   logic [127:0]      brick_write_data;
   logic [1:0][127:0] brick_read_data;
-  logic [1:0]        lane_saturating;
+  logic [1:0]        lane_saturated;
+  logic              saturated_clear;
 
   projector_lane #(.LANE(0)) u_lane0 (
     .clk             (clk),
@@ -131,7 +132,8 @@ module projector (
     .brick_address   (brick_address),
     .brick_write_data(brick_write_data),
     .brick_read_data (brick_read_data[0]),
-    .saturating      (lane_saturating[0])
+    .saturated_clear (saturated_clear),
+    .saturated       (lane_saturated[0])
   );
 
   projector_lane #(.LANE(1)) u_lane1 (
@@ -155,7 +157,8 @@ module projector (
     .brick_address   (brick_address),
     .brick_write_data(brick_write_data),
     .brick_read_data (brick_read_data[1]),
-    .saturating      (lane_saturating[1])
+    .saturated_clear (saturated_clear),
+    .saturated       (lane_saturated[1])
   );
 
   // STALL
@@ -260,7 +263,8 @@ module projector (
     .stall         (stall),
     .busy_command  (busy_command),
     .framing       (framing),
-    .saturating    (|lane_saturating),
+    .saturated     (|lane_saturated),
+    .saturated_clear(saturated_clear),
     .halt          (halt),
     .command_load  (command_load),
     .command_unload(command_unload),

@@ -24,7 +24,8 @@ module projector_lane
   input  logic [6:0]   brick_address,
   input  logic [127:0] brick_write_data,
   output logic [127:0] brick_read_data,
-  output logic         saturating
+  input  logic         saturated_clear,
+  output logic         saturated
 );
 
   typedef struct packed {
@@ -234,7 +235,7 @@ module projector_lane
   logic [3:0][43:0]  sum_rows;
   logic [3:0][43:0]  carry_rows;
   logic [3:0]        bank_hazard;
-  logic [3:0]        bank_saturating;
+  logic [3:0]        bank_saturated;
 
   assign brick_write_bank = brick_write ? (brick_odd_row ? 4'b1100 : 4'b0011) : 4'b0000;
   assign brick_read_bank = brick_read ? (brick_odd_row ? 4'b1100 : 4'b0011) : 4'b0000;
@@ -262,7 +263,8 @@ module projector_lane
     .sum_row          (sum_rows[0]),
     .carry_row        (carry_rows[0]),
     .hazard           (bank_hazard[0]),
-    .saturating       (bank_saturating[0])
+    .saturated_clear  (saturated_clear),
+    .clamp_seen       (bank_saturated[0])
   );
 
   bank_pipe u_bank1 (
@@ -288,7 +290,8 @@ module projector_lane
     .sum_row          (sum_rows[1]),
     .carry_row        (carry_rows[1]),
     .hazard           (bank_hazard[1]),
-    .saturating       (bank_saturating[1])
+    .saturated_clear  (saturated_clear),
+    .clamp_seen       (bank_saturated[1])
   );
 
   bank_pipe u_bank2 (
@@ -314,7 +317,8 @@ module projector_lane
     .sum_row          (sum_rows[2]),
     .carry_row        (carry_rows[2]),
     .hazard           (bank_hazard[2]),
-    .saturating       (bank_saturating[2])
+    .saturated_clear  (saturated_clear),
+    .clamp_seen       (bank_saturated[2])
   );
 
   bank_pipe u_bank3 (
@@ -340,11 +344,12 @@ module projector_lane
     .sum_row          (sum_rows[3]),
     .carry_row        (carry_rows[3]),
     .hazard           (bank_hazard[3]),
-    .saturating       (bank_saturating[3])
+    .saturated_clear  (saturated_clear),
+    .clamp_seen       (bank_saturated[3])
   );
 
   assign hazard = |bank_hazard;
-  assign saturating = |bank_saturating;
+  assign saturated = |bank_saturated;
 
   // BRICK READ DATA
   logic brick_a0;
