@@ -50,37 +50,53 @@ while {[llength $queue] > 0} {
   }
 }
 
-# SCAN NETS
-# The scan ports, the nets on scan inputs and enables, the scan enable's buffer tree, and the
-# buffers of a link that serve nothing else.
-proc buffer_output {inst} {
-  set master [$inst getMaster]
-  if {[$master isSequential] || [$master isBlock]} { return "" }
-  set inputs 0
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { incr inputs }
-    if {[$iterm isOutputSignal]} { lappend outputs $iterm }
-  }
-  if {$inputs != 1 || [llength $outputs] != 1} { return "" }
-  return [lindex $outputs 0]
+# SCAN PORTS, ENABLE AND LINKS
+# A patch may add a load to a net that also feeds a scan input, because most links start at a
+# functional register's output and a spare flop's only output is its link. The scan ports and
+# the enable tree are held whole, and of each link only its pins (the driver, the buffers and
+# inverters on the way and the SI or port at its end), so the chain order cannot change.
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# The input and output of a buffer or inverter, or "" for any other cell.
+proc buffer_pins {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} { return "" }
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+  }
+  if {[llength $inputs] != 1 || [llength $outputs] != 1} { return "" }
+  return [list [lindex $inputs 0] [lindex $outputs 0]]
+}
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Port nets and the enable tree
 set scan_nets {}
 set forward {}
-set backward {}
+set link_ends {}
 foreach bterm [$block getBTerms] {
   if {![string match scan_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
   if {[$bterm getIoType] eq "INPUT"} {
     lappend forward [$bterm getNet]
   } else {
-    lappend backward [$bterm getNet]
+    dict set scan_nets [[$bterm getNet] getName] 1
+    lappend link_ends "port [$bterm getName]" [$bterm getNet]
   }
 }
 foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] in {SI SE}} {
-      lappend backward $net
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      lappend forward $net
       break
     }
   }
@@ -91,29 +107,36 @@ while {[llength $forward] > 0} {
   dict set scan_nets [$net getName] 1
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set output [buffer_output [$iterm getInst]]
-    if {$output ne "" && [$output getNet] ne "NULL"} {
-      lappend forward [$output getNet]
-    }
-  }
-}
-while {[llength $backward] > 0} {
-  set backward [lassign $backward net]
-  if {[dict exists $scan_nets [$net getName]]} continue
-  dict set scan_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] || [buffer_output [$iterm getInst]] eq ""} continue
-    foreach input [[$iterm getInst] getITerms] {
-      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-      set upstream [$input getNet]
-      if {[llength [$upstream getITerms]] == 2 && [llength [$upstream getBTerms]] == 0} {
-        lappend backward $upstream
-      }
+    set buffer [buffer_pins [$iterm getInst]]
+    if {$buffer ne "" && [[lindex $buffer 1] getNet] ne "NULL"} {
+      lappend forward [[lindex $buffer 1] getNet]
     }
   }
 }
 
-puts "eco: [dict size $clock_nets] clock nets and [dict size $scan_nets] scan nets"
+# Links, from each SI and scan output back to the flop or port that launches them
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SI]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend link_ends [pin_name $iterm] [$iterm getNet]
+  }
+}
+set link_pins {}
+set link_nets {}
+foreach {end net} $link_ends {
+  while {$net ne "NULL" && ![dict exists $link_nets [$net getName]]} {
+    dict set link_nets [$net getName] 1
+    set driver [driver_pin $net]
+    if {$driver eq ""} break
+    dict set link_pins [pin_name $driver] $end
+    set buffer [buffer_pins [$driver getInst]]
+    if {$buffer eq ""} break
+    dict set link_pins [pin_name [lindex $buffer 0]] $end
+    set net [[lindex $buffer 0] getNet]
+  }
+}
+
+puts "eco: [dict size $clock_nets] clock nets, [dict size $scan_nets] scan port and enable nets, [dict size $link_pins] scan link pins on [dict size $link_nets] nets"
 
 # CLASSES
 proc net_class {net} {
@@ -134,10 +157,6 @@ proc pin_class {iterm} {
 
 proc on_spare {iterm} {
   return [string match spare_* [[$iterm getInst] getName]]
-}
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # PATCH
@@ -222,6 +241,9 @@ foreach line [split [read $stream] \n] {
       refuse "line $number: $first is not connected"
     }
     touch_net $number $net_name
+    if {[dict exists $link_pins $first]} {
+      refuse "line $number: $first carries the scan link to [dict get $link_pins $first]"
+    }
     dict set pin_nets $first ""
     dict set touched $net_name 1
     lappend changes [list disconnect $iterm $net_name]
@@ -229,6 +251,9 @@ foreach line [split [read $stream] \n] {
     touch_net $number $second
     if {$net_name ne ""} {
       refuse "line $number: $first is on $net_name, disconnect it first"
+    }
+    if {[dict exists $link_nets $second] && ![$iterm isInputSignal]} {
+      refuse "line $number: $first would drive $second, a net of a scan link"
     }
     dict set pin_nets $first $second
     dict set touched $second 1
@@ -308,6 +333,63 @@ foreach pin $connected {
 puts "eco: patch $patch accepted, [llength $changes] changes on [dict size $touched] nets"
 if {[info exists ::env(ECO_CHECK_ONLY)] && $::env(ECO_CHECK_ONLY) eq "1"} {
   exit
+}
+
+# CONNECTIONS OF THE PATCH
+# Spare gates and their tie nets are dont_touch, which bars any change to their connections,
+# so the flag is lifted for the change and set again after it.
+proc apply_changes {} {
+  global block changes
+  set held {}
+  foreach change $changes {
+    lassign $change command target net_name
+    if {$command eq "create_net"} {
+      odb::dbNet_create $block $target
+      continue
+    }
+    set inst [$target getInst]
+    set net [$block findNet $net_name]
+    foreach object [list $inst $net] {
+      if {[$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend held $object
+      }
+    }
+    if {$command eq "disconnect"} {
+      $target disconnect
+    } else {
+      $target connect $net
+    }
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
+proc physical_only {block} {
+  set result {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      dict set result [$master getName] 1
+    }
+  }
+  return [dict keys $result]
+}
+
+# PATCHED DATABASE
+# The patch phase writes the connections alone, with no routing, for the logic checks that
+# judge the patch before the route phase applies it again and routes it.
+set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "route"}]
+if {$phase eq "patch"} {
+  apply_changes
+  write_db $results/6_patched.odb
+  write_def $results/6_patched.def
+  write_verilog -remove_cells [physical_only $block] $results/6_patched.v
+  puts "eco: patched database written with [llength $changes] changes, not routed"
+  exit
+} elseif {$phase ne "route"} {
+  error "eco: unknown phase $phase"
 }
 
 # PARASITICS BEFORE
@@ -414,34 +496,9 @@ source flow/route_layers.tcl
 source flow/bank_edges.tcl
 
 # CONNECTIONS
-# Spare gates and their tie nets are dont_touch, which bars any change to their connections,
-# so the flag is lifted for the change and set again after it.
 clear_overflow_markers
 global_route -start_incremental
-set held {}
-foreach change $changes {
-  lassign $change command target net_name
-  if {$command eq "create_net"} {
-    odb::dbNet_create $block $target
-    continue
-  }
-  set inst [$target getInst]
-  set net [$block findNet $net_name]
-  foreach object [list $inst $net] {
-    if {[$object isDoNotTouch]} {
-      $object setDoNotTouch 0
-      lappend held $object
-    }
-  }
-  if {$command eq "disconnect"} {
-    $target disconnect
-  } else {
-    $target connect $net
-  }
-}
-foreach object $held {
-  $object setDoNotTouch 1
-}
+apply_changes
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -524,14 +581,7 @@ foreach class {patch clock} {
 # The database and the DEF are written ahead of any extraction, which drops the router's patches.
 write_db $results/6_final.odb
 write_def $results/6_final.def
-set physical_only {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-    dict set physical_only [$master getName] 1
-  }
-}
-write_verilog -remove_cells [dict keys $physical_only] $results/6_final.v
+write_verilog -remove_cells [physical_only $block] $results/6_final.v
 drt::check_drc -output_file $results/check_drc.rpt
 set check_violations [violations $results/check_drc.rpt]
 puts "eco: routing check of the ECO database $check_violations violations"

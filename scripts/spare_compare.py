@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import collections
 import math
 import re
@@ -13,6 +14,7 @@ SPARE = re.compile(r"^spare_(c(\d+)r(\d+))_([a-z0-9]+)_(\d+)$")
 CLOCK_PORT = "clk"
 SCAN_ENABLE_PORT = "scan_en"
 SCAN_IN_PORT = re.compile(r"^scan_in(\[\d+\])?$")
+PATCH_WORDS = {"create_net": 2, "disconnect": 2, "connect": 3}
 
 
 def trace(layout, net, through):
@@ -47,14 +49,16 @@ def describe(source):
 
 
 class Spares:
-    def __init__(self, path, settings, macros):
+    def __init__(self, path, settings, macros, patched=frozenset()):
         self.path = path
         self.layout = def_layout.Layout(path)
         self.settings = settings
         self.macros = macros
+        self.patched = patched
         self.cells = {name: c for name, c in self.layout.components.items() if name.startswith("spare_")}
         self.problems = []
         self.sources = {}
+        self.restitched = {}
         self.links = collections.Counter()
         self._read()
 
@@ -80,9 +84,12 @@ class Spares:
                 continue
             if kind not in (flop, clock_gate, tie):
                 for pin in sorted(set(self.macros[cell.master][2]) - set(def_layout.input_pins(cell.master, self.macros))):
-                    if (name, pin) in layout.net_of:
+                    if (name, pin) in layout.net_of and (name, pin) not in self.patched:
                         self.problem(f"{name}/{pin}: on net {layout.net_of[(name, pin)]}, not open")
             for pin in def_layout.input_pins(cell.master, self.macros):
+                # A pin that the patch names is held to the patch instead.
+                if (name, pin) in self.patched:
+                    continue
                 net = layout.net_of.get((name, pin))
                 if net is None:
                     self.problem(f"{name}/{pin}: unconnected")
@@ -99,12 +106,14 @@ class Spares:
                         self.problem(f"{name}/SI: driven by {describe(source)}, not a flop's QN or a scan input")
                     else:
                         self.links["hold" if any(re.match(r"^hold\d+$", cell) for cell in source[3]) else "direct"] += 1
+                    self.restitched[(name, pin)] = describe(source)
                     continue
                 if kind == clock_gate and pin == "CLK":
                     source = trace(layout, net, ("buffer", "inverter"))
                     if source is None or source[0] is not None or source[1] != CLOCK_PORT or source[2]:
                         self.problem(f"{name}/CLK: driven by {describe(source)}, not the {CLOCK_PORT} port "
                                      f"through buffers and inverters")
+                    self.restitched[(name, pin)] = describe(source)
                     continue
 
                 # Compared pins and the source each must have
@@ -169,15 +178,52 @@ class Spares:
         return len(wanted), sum(expected.values())
 
 
-def main():
-    if len(sys.argv) != 3:
-        netlist.fail("usage: spare_compare.py PLACED_DEF FINAL_DEF")
+def read_patch(path):
+    """The changes of an ECO patch in order, as (line, command, instance, pin, net), with the pin
+    name split at its last slash as the ECO stage splits it."""
     try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise netlist.NetlistError(str(error))
+    changes = []
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if PATCH_WORDS.get(words[0]) != len(words):
+            raise netlist.NetlistError(f"{path} line {number}: cannot read '{line.strip()}'")
+        if words[0] == "create_net":
+            changes.append((number, words[0], None, None, words[1]))
+            continue
+        match = re.match(r"^(.+)/([^/]+)$", words[1])
+        if not match:
+            raise netlist.NetlistError(f"{path} line {number}: {words[1]} is not INSTANCE/PIN")
+        changes.append((number, words[0], match.group(1), match.group(2), words[2] if len(words) == 3 else None))
+    if not changes:
+        raise netlist.NetlistError(f"{path}: no change")
+    return changes
+
+
+def main():
+    parser = argparse.ArgumentParser(description="spare cells of two layouts of one base compared")
+    parser.add_argument("--patch", action="append", default=[], metavar="FILE",
+                        help="ECO patch that the second layout carries, repeatable; the first is then the "
+                             "base's final DEF")
+    parser.add_argument("first", metavar="PLACED_DEF", help="placed DEF, or the base's final DEF with --patch")
+    parser.add_argument("second", metavar="FINAL_DEF", help="final DEF, or the ECO layout's final DEF with --patch")
+    args = parser.parse_args()
+    labels = ("base", "eco") if args.patch else ("placed", "final")
+    try:
+        changes = [(path,) + change for path in args.patch for change in read_patch(path)]
+        patched = frozenset((inst, pin) for _, _, command, inst, pin, _ in changes
+                            if command != "create_net" and inst.startswith("spare_"))
         settings = def_layout.read_settings(SETTINGS, (
             "spare_columns", "spare_rows", "spare_gates", "spare_flops", "spare_flop_master",
             "spare_clock_gate_master", "spare_tie_master", "spare_tie_fanout", "spare_suffix"))
         macros = def_layout.read_lef(def_layout.platform_file(STANDARD_LEFS))
-        placed, final = (Spares(path, settings, macros) for path in sys.argv[1:3])
+        placed = Spares(args.first, settings, macros)
+        final = Spares(args.second, settings, macros, patched)
         for spares in (placed, final):
             groups, per_group = spares.check_groups()
     except (netlist.NetlistError, ValueError) as error:
@@ -194,22 +240,66 @@ def main():
         before, after = placed.cells[name], final.cells[name]
         for field in ("master", "status", "x", "y", "orient"):
             if getattr(before, field) != getattr(after, field):
-                failures.append(f"{name}: {field} {getattr(before, field)} placed, {getattr(after, field)} final")
-    for key in sorted(set(placed.sources) | set(final.sources)):
-        if key[0] not in placed.cells or key[0] not in final.cells:
-            continue
-        compared += 1
-        before, after = placed.sources.get(key, "not read"), final.sources.get(key, "not read")
-        if before != after:
-            failures.append(f"{key[0]}/{key[1]}: driven by {before} placed, {after} final")
+                failures.append(f"{name}: {field} {getattr(before, field)} {labels[0]}, "
+                                f"{getattr(after, field)} {labels[1]}")
 
-    print(f"spares: {len(placed.cells)} placed, {len(final.cells)} final, {groups} groups of {per_group} expected")
-    print(f"compared: master, placement and orientation of each spare, and the source of {compared} input pins; "
-          f"gate outputs open in both")
-    print("not compared, because the clock tree stage restitches the scan links and connects the clock gates "
-          "to its leaves: flop SI (checked for a flop's QN or a scan input through hold and scan buffers) and "
-          f"clock gate CLK (checked for the {CLOCK_PORT} port through buffers and inverters)")
-    for spares, stage in ((placed, "placed"), (final, "final")):
+    # The ECO stage refuses any change to a scan link or a clock, so with a patch the scan inputs
+    # and the clock gates' clocks are held to the base as well.
+    sources = [(placed.sources, final.sources)]
+    if args.patch:
+        sources.append((placed.restitched, final.restitched))
+    for first, second in sources:
+        for key in sorted(set(first) | set(second)):
+            if key[0] not in placed.cells or key[0] not in final.cells or key in patched:
+                continue
+            compared += 1
+            before, after = first.get(key, "not read"), second.get(key, "not read")
+            if before != after:
+                failures.append(f"{key[0]}/{key[1]}: driven by {before} {labels[0]}, {after} {labels[1]}")
+
+    # PATCH
+    # The patch is replayed on the base's spare pins, and each pin that it names must end on the
+    # patch's net in the ECO layout, or open where the patch leaves it open.
+    state = {}
+    for path, number, command, inst, pin, net in changes:
+        if (inst, pin) not in patched:
+            continue
+        where = f"{path} line {number}"
+        cell = placed.cells.get(inst)
+        if cell is None or inst not in final.cells:
+            failures.append(f"{where}: {inst} is not a spare of both layouts")
+            continue
+        if cell.master not in macros or pin not in macros[cell.master][2]:
+            failures.append(f"{where}: {inst} ({cell.master}) has no pin {pin}")
+            continue
+        current = state.get((inst, pin), placed.layout.net_of.get((inst, pin)))
+        if command == "disconnect" and current is None:
+            failures.append(f"{where}: {inst}/{pin} is open in {placed.path}")
+        if command == "connect" and current is not None:
+            failures.append(f"{where}: {inst}/{pin} is on {current} in {placed.path}")
+        state[(inst, pin)] = net
+    for (inst, pin), net in sorted(state.items()):
+        found = final.layout.net_of.get((inst, pin))
+        if found != net:
+            failures.append(f"{inst}/{pin}: {'on ' + found if found else 'open'} {labels[1]}, "
+                            f"{'on ' + net if net else 'open'} by the patch")
+
+    print(f"spares: {len(placed.cells)} {labels[0]}, {len(final.cells)} {labels[1]}, "
+          f"{groups} groups of {per_group} expected")
+    if args.patch:
+        named = sorted({inst for inst, _ in patched})
+        print(f"patch: {len(named)} spares named by {', '.join(args.patch)}, {len(state)} of their pins "
+              f"held to the patch: {' '.join(named) or 'none'}")
+        print(f"compared: master, placement and orientation of each spare, and the source of {compared} input "
+              f"pins, scan inputs and clock gate clocks included; gate outputs open in both except where "
+              f"the patch connects them")
+    else:
+        print(f"compared: master, placement and orientation of each spare, and the source of {compared} input "
+              f"pins; gate outputs open in both")
+        print("not compared, because the clock tree stage restitches the scan links and connects the clock "
+              "gates to its leaves: flop SI (checked for a flop's QN or a scan input through hold and scan "
+              f"buffers) and clock gate CLK (checked for the {CLOCK_PORT} port through buffers and inverters)")
+    for spares, stage in ((placed, labels[0]), (final, labels[1])):
         print(f"{stage} spare scan links: {spares.links['direct']} direct, {spares.links['hold']} through hold cells")
     for failure in failures:
         print(f"FAIL: {failure}")

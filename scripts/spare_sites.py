@@ -6,6 +6,7 @@ import sys
 
 import def_layout
 import netlist
+from spare_compare import read_patch
 
 SETTINGS = "flow/settings.tcl"
 STANDARD_LEFS = "lef/asap7sc7p5t_28_*_1x_220121a.lef"
@@ -56,7 +57,12 @@ def main():
     parser = argparse.ArgumentParser(description="spare cell table, distance bound and coverage")
     parser.add_argument("layout")
     parser.add_argument("--remove-group", metavar="cNrM")
+    parser.add_argument("--patch", action="append", default=[], metavar="FILE",
+                        help="ECO patch whose spares are taken, repeatable; the bound is then reported "
+                             "for the spares left")
     args = parser.parse_args()
+    verdicts = ("holds", "short") if args.patch else ("PASS", "FAIL")
+    remaining = "remaining: " if args.patch else ""
 
     try:
         settings = def_layout.read_settings(SETTINGS, (
@@ -71,6 +77,10 @@ def main():
                 macros.update(def_layout.read_lef(def_layout.platform_file(f"lef/{master}.lef")))
     except (netlist.NetlistError, ValueError) as error:
         netlist.fail(f"{args.layout}: {error}")
+    try:
+        changes = [change for path in args.patch for change in read_patch(path)]
+    except netlist.NetlistError as error:
+        netlist.fail(str(error))
     scale = layout.scale
     suffix = settings["spare_suffix"]
     words = settings["spare_gates"].split()
@@ -81,6 +91,12 @@ def main():
 
     # CELLS
     failures = []
+    shortfalls = []
+
+    def short(message):
+        failures.append(message)
+        shortfalls.append(message)
+
     unknown = sorted({c.master for c in layout.components.values()} - set(macros))
     if unknown:
         netlist.fail(f"{args.layout}: no LEF size for {', '.join(unknown[:5])}")
@@ -102,6 +118,35 @@ def main():
         if spare.status == "UNPLACED":
             failures.append(f"{spare.name}: unplaced")
     spares = [c for c in spares if c.master in kind_of and c.status != "UNPLACED"]
+
+    # SPARES THE PATCH TAKES
+    # Every spare that the patch names is taken. A clock gate whose enable the patch moves off the
+    # tie cells clocks both flops of its group, so they are taken as well.
+    if args.patch:
+        named = {inst for _, command, inst, _, _ in changes if command != "create_net" and inst.startswith("spare_")}
+        missing = sorted(named - {c.name for c in spares})
+        if missing:
+            netlist.fail(f"{args.layout}: the patch names {', '.join(missing[:5])}, not placed spares of this layout")
+        tie_cells = {name for name, c in layout.components.items() if netlist.kind(c.master) == "tie"}
+        ties = {net for net in layout.nets if (layout.driver(net) or (None,))[0] in tie_cells}
+        enables = {}
+        for _, command, inst, pin, net in changes:
+            if command == "connect" and inst in tie_cells:
+                ties.add(net)
+            if command != "create_net" and pin == "ENA" and inst in named:
+                enables[inst] = net
+        enabled = {inst for inst, net in enables.items() if net is not None and net not in ties}
+        clock_gate = settings["spare_clock_gate_master"].lower()
+        taken = named | {c.name for c in spares if kind_of[c.master] == flop_kind.lower()
+                         and f"spare_{SPARE.match(c.name).group(1)}_{clock_gate}_0" in enabled}
+        print(f"patch {', '.join(args.patch)}: spares named {len(named)}, clock gates enabled {len(enabled)}, "
+              f"spares taken {len(taken)} with the flops behind those gates")
+        for group in sorted({SPARE.match(name).group(1) for name in taken}):
+            members = [c for c in spares if SPARE.match(c.name).group(1) == group]
+            used = collections.Counter(kind_of[c.master] for c in members if c.name in taken)
+            print(f"remaining: group {group} {len(members) - sum(used.values())} of {len(members)} cells, taken "
+                  f"{', '.join(f'{count} {kind}' for kind, count in sorted(used.items()))}")
+        spares = [c for c in spares if c.name not in taken]
     groups = {SPARE.match(c.name).group(1) for c in spares}
 
     # TABLE
@@ -110,7 +155,7 @@ def main():
     except netlist.NetlistError as error:
         netlist.fail(str(error))
     by_kind = collections.Counter(kind_of[c.master] for c in spares)
-    print(f"spares in {args.layout}: {len(spares)} cells in {len(groups)} groups")
+    print(f"{remaining}spares in {args.layout}: {len(spares)} cells in {len(groups)} groups")
     print(f"{'kind':10s} {'count':>5s} {'um2 each':>9s} {'um2':>8s} {'% cells':>8s} {'% area':>7s} "
           f"{'pW each':>9s} {'uW':>7s}")
     total_count = total_area = total_leakage = 0.0
@@ -176,31 +221,31 @@ def main():
         if gates < GATES_NEAR or flops < FLOPS_NEAR:
             short_points += 1
 
-    print(f"distance from the core to the nearest spare of each kind: Manhattan to the cell centre, "
+    print(f"{remaining}distance from the core to the nearest spare of each kind: Manhattan to the cell centre, "
           f"{len(points)} points on a {GRID_UM:g} um grid, macros and their {halo:g} um halo left out, "
           f"bound {bound:g} um")
     for kind in kinds:
         distance, point = worst[kind.lower()]
         if point is None:
-            failures.append(f"{kind.lower()}: no spare of this kind")
+            short(f"{kind.lower()}: no spare of this kind")
             continue
-        verdict = "PASS" if distance <= bound else "FAIL"
+        verdict = verdicts[distance > bound]
         print(f"  {kind.lower():10s} {distance:6.2f} um at ({point[0]:5.1f}, {point[1]:5.1f}), "
               f"{beyond[kind.lower()]:5d} points beyond the bound  {verdict}")
         if distance > bound:
-            failures.append(f"{kind.lower()}: {distance:.2f} um from ({point[0]:.1f}, {point[1]:.1f}) "
-                            f"to the nearest one, more than {bound:g} um")
+            short(f"{kind.lower()}: {distance:.2f} um from ({point[0]:.1f}, {point[1]:.1f}) "
+                  f"to the nearest one, more than {bound:g} um")
 
     # COVERAGE
-    print(f"spares within {bound:g} um of every point: at least {GATES_NEAR} gates and {FLOPS_NEAR} flops")
+    print(f"{remaining}spares within {bound:g} um of every point: at least {GATES_NEAR} gates and {FLOPS_NEAR} flops")
     for what, (count, point), least in (("gates", fewest_gates, GATES_NEAR), ("flops", fewest_flops, FLOPS_NEAR)):
-        print(f"  {what}: fewest {count} at ({point[0]:.1f}, {point[1]:.1f})  {'PASS' if count >= least else 'FAIL'}")
+        print(f"  {what}: fewest {count} at ({point[0]:.1f}, {point[1]:.1f})  {verdicts[count < least]}")
     if short_points:
-        failures.append(f"{short_points} of {len(points)} points have fewer than {GATES_NEAR} gates or "
-                        f"{FLOPS_NEAR} flops within {bound:g} um")
+        short(f"{short_points} of {len(points)} points have fewer than {GATES_NEAR} gates or "
+              f"{FLOPS_NEAR} flops within {bound:g} um")
 
     # REGIONS
-    print(f"spares inside each region, the box between the {PERCENTILES[0]:g} and {PERCENTILES[1]:g} percentiles "
+    print(f"{remaining}spares inside each region, the box between the {PERCENTILES[0]:g} and {PERCENTILES[1]:g} percentiles "
           f"of its cells: at least {GATES_IN_REGION} gates and {FLOPS_IN_REGION} flops")
     cells = [c for c in standard if not SPARE.match(c.name)]
     for region, patterns in REGIONS:
@@ -222,12 +267,30 @@ def main():
         inside = lambda centre: box[0] <= centre[0] <= box[2] and box[1] <= centre[1] <= box[3]
         gates = sum(1 for centre in gate_centres if inside(centre))
         flops = sum(1 for centre in flop_centres if inside(centre))
-        verdict = "PASS" if gates >= GATES_IN_REGION and flops >= FLOPS_IN_REGION else "FAIL"
+        lacking = gates < GATES_IN_REGION or flops < FLOPS_IN_REGION
+        verdict = verdicts[lacking]
         print(f"  {region:36s} {len(members):5d} cells  ({box[0]:6.1f}, {box[1]:6.1f}) to "
               f"({box[2]:6.1f}, {box[3]:6.1f})  {gates:3d} gates {flops:2d} flops  {verdict}")
-        if verdict == "FAIL":
-            failures.append(f"{region}: {gates} gates and {flops} flops inside")
+        if lacking:
+            short(f"{region}: {gates} gates and {flops} flops inside")
 
+    # VERDICT
+    # Without a patch a shortfall fails the layout. With one it only describes what is left.
+    if args.patch:
+        problems = [failure for failure in failures if failure not in shortfalls]
+        for shortfall in shortfalls:
+            print(f"remaining: short: {shortfall}")
+        for problem in problems:
+            print(f"FAIL: {problem}")
+        if problems:
+            print("FAIL")
+            sys.exit(1)
+        if shortfalls:
+            print(f"remaining: the bound does not hold for the spares left, {len(shortfalls)} "
+                  f"shortfall{'' if len(shortfalls) == 1 else 's'}")
+        else:
+            print("remaining: the bound holds for the spares left")
+        return
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:
