@@ -90,7 +90,7 @@ check-floorplan-negative: $(PLACE_STAMP)
 	@echo "PASS: every negative case was rejected"
 
 early: $(PLACE_STAMP)
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def --out $(BUILD_DIR)/signoff_early
+	signoff run signoff/$(DESIGN)_full.toml --early $(BUILD_DIR)/3_place.def --out $(BUILD_DIR)/signoff_early
 
 equiv: $(PLACE_STAMP)
 	$(call reference_run,$(BUILD_DIR)/reference.v,$(RTL_FILES)) > $(BUILD_DIR)/reference.log 2>&1 \
@@ -109,7 +109,7 @@ include flow/metal_eco.mk
 # The clock tree stage stitches the scan chains again, so their rules are held on the
 # final layout too, where hold cells sit on the links.
 .PHONY: check-floorplan-final check-floorplan-final-negative
-check-floorplan-final: $(FINISH_STAMP)
+check-floorplan-final: $(FINAL_DEP)
 	CHECK_STAGE=final CHECK_DEF=$(BUILD_DIR)/6_final.def \
 	  $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD_DIR)/check_final.log) | grep -E '^(PASS|FAIL|[0-9]+ passed)'
 
@@ -122,7 +122,7 @@ move_scan_run = SCAN_DEF=$(BUILD_DIR)/6_final.def SCAN_RECORD=$(SCAN_CHAINS) SCA
 
 # Chain 0 with 140 flops moved to chain 1, which leaves 602 and 882 flops, and chain 0
 # with two cfg_clk flops from chain 15.
-check-floorplan-final-negative: $(FINISH_STAMP)
+check-floorplan-final-negative: $(FINAL_DEP)
 	@mkdir -p $(CHECKS_DIR)
 	@$(call move_scan_run,0,300,140,1,400,$(CHECKS_DIR)/final_balance.def)
 	@$(call floorplan_reject,$(CHECKS_DIR)/final_balance.def,^FAIL scan_balance: clk: 15 chains of 602 882 742,final)
@@ -131,7 +131,7 @@ check-floorplan-final-negative: $(FINISH_STAMP)
 	@echo "PASS: every negative case was rejected"
 
 FINAL_NETLIST := $(BUILD_DIR)/6_final.v
-FINAL_STAGE := finish
+FINAL_STAGE := $(FINAL_DEP)
 SCAN_CHAINS := $(BUILD_DIR)/4_scan_chains.txt
 include scripts/checks.mk
 include scripts/toplevel.mk
@@ -185,20 +185,23 @@ power-groups:
 	python3 scripts/power_groups.py "$(or $(RUN_NAME),this run)=$(SIGNOFF_OUT):$(POWER_PERIOD_NS)"
 
 # SIGN-OFF
-# The whole sign-off run on the final layout, then the project's own checks of
-# the targets that it does not measure. Every part runs, and any failure fails.
+# Release 1.4 is a metal-only change on the base layers of release 1.3: the sign-off run on
+# the ECO layout against the synthesis of the current RTL, then the project's own checks of
+# that layout and of the ECO stage. Every part runs, and any failure fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 # The checks run through a copy of MAKE, because a recipe line that names MAKE itself runs
 # even under make -n, and a dry run must run nothing.
 SIGNOFF_FLAGS ?=
 CHECK_MAKE = $(MAKE)
-.PHONY: signoff
-signoff: gds handoff layout-picture
+.PHONY: signoff signoff-full
+signoff: eco-views synth-change
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(CHECK_MAKE) -k own-checks check-clock-tree check-floorplan check-floorplan-negative \
-	  check-floorplan-final check-floorplan-final-negative check-toplevel check-toplevel-negative \
-	  check-view-bounds check-view-bounds-negative check-spares check-spares-negative \
-	  check-spare-shift check-spare-shift-negative headroom-probe check-metal-eco-negative \
-	  check-eco-base-negative || status=1; \
+	$(CHECK_MAKE) -k eco-checks check-metal-eco-negative check-eco-base-negative || status=1; \
 	exit $$status
+
+# The whole flow on the current RTL, as the next full-layer spin would run it. Its sign-off
+# is recorded, not released.
+signoff-full: gds handoff layout-picture
+	signoff run signoff/$(DESIGN)_full.toml --out build/signoff/$(DESIGN)-full
+

@@ -1,4 +1,4 @@
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_VIEWS := $(addprefix $(DESIGN),.gds .lef _ss.lib _ff.lib _ss_clocks.txt _ff_clocks.txt .v .spef _func.sdc _shift.sdc)
 HANDOFF_RAW_DIR := $(BUILD_DIR)/views_raw
 
@@ -11,8 +11,9 @@ ROUTE_KEY := $(call stage_key,$(CTS_KEY),$(BACKEND_SETUP) flow/route.tcl flow/ro
 ECO_KEY := $(call stage_key,$(ROUTE_KEY),$(BACKEND_SETUP) flow/eco.tcl flow/route_layers.tcl flow/bank_edges.tcl flow/hold_branches.tcl flow/overflow.tcl)
 FINISH_KEY := $(call stage_key,$(ECO_KEY),$(BACKEND_SETUP) flow/finish.tcl)
 GDS_KEY := $(call stage_key,$(FINISH_KEY),flow/gds.py)
-HANDOFF_KEY := $(call stage_key,$(GDS_KEY),$(BACKEND_SETUP) flow/handoff.tcl flow/view_derate.py)
-PICTURE_KEY := $(call stage_key,$(FINISH_KEY),flow/settings.tcl flow/picture.tcl)
+LAYOUT_KEY ?= $(GDS_KEY)
+HANDOFF_KEY := $(call stage_key,$(LAYOUT_KEY),$(BACKEND_SETUP) flow/handoff.tcl flow/view_derate.py)
+PICTURE_KEY := $(call stage_key,$(LAYOUT_KEY),flow/settings.tcl flow/picture.tcl)
 $(call drop_stale,cts,$(BUILD_DIR)/4_cts.odb)
 $(call drop_stale,route,$(BUILD_DIR)/5_route.odb)
 $(call drop_stale,finish,$(BUILD_DIR)/6_final.odb)
@@ -28,6 +29,11 @@ GDS_STAMP := $(BUILD_DIR)/stamps/gds.$(GDS_KEY)
 HANDOFF_STAMP := $(BUILD_DIR)/stamps/handoff.$(HANDOFF_KEY)
 PICTURE_STAMP := $(BUILD_DIR)/stamps/picture.$(PICTURE_KEY)
 ECO_STAMP := $(BUILD_DIR)/stamps/eco.$(ECO_KEY)
+
+# The final layout that the views and checks read: the finish stage of this folder, unless a
+# metal-only change gives the folder its layout (flow/metal_eco.mk).
+FINAL_DEP ?= $(FINISH_STAMP)
+FINAL_GDS_DEP ?= $(GDS_STAMP)
 
 .PHONY: cts route finish gds handoff layout-picture eco check-clock-tree hold-cells bank-registers wire-classes
 cts: $(CTS_STAMP)
@@ -68,7 +74,7 @@ $(GDS_STAMP): | $(FINISH_STAMP)
 
 # HAND-OFF VIEWS
 # One session for each corner, so that each timing view has its own corner alone.
-$(HANDOFF_STAMP): | $(GDS_STAMP)
+$(HANDOFF_STAMP): | $(FINAL_GDS_DEP)
 	rm -f $(BUILD_DIR)/stamps/handoff.*
 	rm -rf $(HANDOFF_DIR)
 	for corner in slow:ss fast:ff; do \
@@ -87,7 +93,7 @@ $(HANDOFF_STAMP): | $(GDS_STAMP)
 	touch $@
 
 # LAYOUT PICTURE
-$(PICTURE_STAMP): | $(FINISH_STAMP)
+$(PICTURE_STAMP): | $(FINAL_DEP)
 	rm -f $(BUILD_DIR)/stamps/picture.*
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(BUILD_DIR)/layout.png \
 	  openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD_DIR)/layout_picture.log 2>&1 \
@@ -103,7 +109,7 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	touch $@
 
 # CLOCK TREE CHECK
-check-clock-tree: $(FINISH_STAMP)
+check-clock-tree: $(FINAL_DEP)
 	CHECK_DEF=$(BUILD_DIR)/6_final.def CHECK_SPEF=$(BUILD_DIR)/6_final.spef \
 	  $(call pnr_run,scripts/clock_tree_check.tcl,$(BUILD_DIR)/check_clock_tree.log) | grep -E '^(PASS|FAIL|clock_tree:)'
 
@@ -112,12 +118,21 @@ check-clock-tree: $(FINISH_STAMP)
 PROBE_OFFSET ?= 0.05
 PROBE_DB ?= $(BUILD_DIR)/6_final.odb
 .PHONY: headroom-probe
-headroom-probe: $(FINISH_STAMP)
+headroom-probe: $(FINAL_DEP)
 	PROBE_DB=$(PROBE_DB) PROBE_OFFSET=$(PROBE_OFFSET) PROBE_REPORT=$(REPORTS_DIR)/6_final_headroom.rpt \
 	  $(call pnr_run,scripts/headroom_probe.tcl,$(BUILD_DIR)/headroom_probe.log) | grep -E '^(PASS|FAIL|headroom:)'
 
+# The same probe as a report: an overflow is printed and recorded, and only a probe that did not
+# finish fails.
+.PHONY: headroom-report
+headroom-report: $(FINAL_DEP)
+	out=$$(PROBE_DB=$(PROBE_DB) PROBE_OFFSET=$(PROBE_OFFSET) PROBE_REPORT=$(REPORTS_DIR)/6_final_headroom.rpt \
+	  $(call pnr_run,scripts/headroom_probe.tcl,$(BUILD_DIR)/headroom_probe.log)); \
+	grep -E '^(PASS|FAIL|headroom:)' <<< "$$out"; \
+	grep -qE '^(PASS headroom: no overflow|FAIL headroom: [0-9]+ tracks)' <<< "$$out"
+
 # HOLD CELLS BY PATH CLASS
-hold-cells: $(FINISH_STAMP)
+hold-cells: $(FINAL_DEP)
 	HOLD_REPORT=$(REPORTS_DIR)/6_final_hold_cells.rpt \
 	  $(call pnr_run,scripts/hold_cells.tcl,$(BUILD_DIR)/hold_cells.log) > /dev/null \
 	  || (tail -20 $(BUILD_DIR)/hold_cells.log; exit 1)
@@ -125,12 +140,12 @@ hold-cells: $(FINISH_STAMP)
 
 # BANK REGISTERS
 # Places and worst setup paths of each bank's A0 and W registers at the slow corner.
-bank-registers: $(FINISH_STAMP)
+bank-registers: $(FINAL_DEP)
 	$(call pnr_run,scripts/bank_registers.tcl,$(BUILD_DIR)/bank_registers.log) > $(REPORTS_DIR)/6_final_bank_registers.rpt \
 	  || (tail -20 $(BUILD_DIR)/bank_registers.log; exit 1)
 	sed -n '/^register positions/,/^$$/p; /^worst setup/,/^$$/p' $(REPORTS_DIR)/6_final_bank_registers.rpt
 
 # WIRE BY NET CLASS
-wire-classes: $(FINISH_STAMP)
+wire-classes: $(FINAL_DEP)
 	WIRE_DB=$(BUILD_DIR)/6_final.odb $(call pnr_run,scripts/wire_classes.tcl,$(BUILD_DIR)/wire_classes.log) \
 	  | grep '^wire:' | tee $(REPORTS_DIR)/6_final_wire_classes.rpt

@@ -1,32 +1,97 @@
 # METAL-ONLY ECO
-# A patch of connections on the final layout, routed again on the signal layers into a folder
-# of its own, e.g. make metal-eco ECO_PATCH=eco/rehearsal.patch ECO_NAME=rehearsal
-ECO_NAME ?= rehearsal
+# The base is release 1.3's final layout, built in build/base from that release's own committed
+# files, so that no build of the current RTL can rebuild or overwrite it. A change is a patch of
+# connections on the base, judged by the sign-off's logic checks before routing and then routed
+# again on the signal layers in build/eco/NAME, e.g. make metal-eco ECO_NAME=saturation.
+BASE_COMMIT := 7cead4c21419f3586baf05ed86d9cdcd2adcbcfb
+BASE_ROOT := build/base/src
+BASE_DIR := build/base/layout
+BASE_STAMP := build/base/stamps/layout.$(BASE_COMMIT)
+ECO_NAME ?= saturation
 ECO_PATCH ?= eco/$(ECO_NAME).patch
 ECO_DIR := build/eco/$(ECO_NAME)
 ECO_BASE_HASH := eco/base_layers.sha256
-ECO_ENV = ECO_BASE=$(BUILD_DIR)/6_final.odb
+ECO_ENV = ECO_BASE=$(BASE_DIR)/6_final.odb
 
-.PHONY: metal-eco check-metal-eco-negative check-eco-base-negative
-metal-eco: $(FINISH_STAMP)
-	python3 scripts/base_hash.py $(ECO_BASE_HASH) $(BUILD_DIR)/6_final.def
+# The synthesis of the current RTL that the change is signed off against.
+CHANGE_SYNTH_DIR := build/synth
+CHANGE_SYNTH := $(CHANGE_SYNTH_DIR)/1_synth.v
+
+# The sub-makes run without the caller's flags, so that a variable given to this make on its
+# command line never reaches the release's own make files.
+BASE_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE)
+SUB_MAKE = $(MAKE)
+
+METAL_ECO_KEY := $(call stage_key,$(BASE_COMMIT),$(ECO_PATCH) $(BACKEND_SETUP) flow/metal_eco.tcl \
+  flow/route_layers.tcl flow/bank_edges.tcl flow/overflow.tcl flow/gds.py)
+$(if $(wildcard $(ECO_DIR)/6_final.gds),,$(shell rm -f $(ECO_DIR)/stamps/eco.*))
+METAL_ECO_STAMP := $(ECO_DIR)/stamps/eco.$(METAL_ECO_KEY)
+
+.PHONY: base synth-change metal-eco eco-patched eco-logic
+base: $(BASE_STAMP)
+synth-change:
+	$(SUB_MAKE) synth BUILD_DIR=$(CHANGE_SYNTH_DIR)
+metal-eco: $(METAL_ECO_STAMP)
+
+# BASE
+$(BASE_STAMP):
+	rm -rf $(BASE_ROOT) build/base/stamps
+	mkdir -p $(BASE_ROOT) build/base/stamps
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_ROOT)
+	$(BASE_MAKE) -C $(BASE_ROOT) finish BUILD_DIR=../layout > build/base/build.log 2>&1 \
+	  || (tail -20 build/base/build.log; exit 1)
+	python3 scripts/base_hash.py $(ECO_BASE_HASH) $(BASE_DIR)/6_final.def
+	touch $@
+
+# PATCH, LOGIC CHECKS, ROUTING
+# The patched database is written before any routing, and the sign-off's logic checks compare
+# its netlist with the synthesis of the current RTL; routing starts only when they pass.
+eco_stage = $(ECO_ENV) ECO_PATCH=$(ECO_PATCH) ECO_DIR=$(ECO_DIR) ECO_PHASE=$(1) \
+  $(call pnr_run,flow/metal_eco.tcl,$(ECO_DIR)/metal_eco_$(1).log) | grep '^eco:' \
+  || (tail -20 $(ECO_DIR)/metal_eco_$(1).log; exit 1)
+
+eco-patched: $(BASE_STAMP)
+	python3 scripts/base_hash.py $(ECO_BASE_HASH) $(BASE_DIR)/6_final.def
 	mkdir -p $(ECO_DIR)
-	$(ECO_ENV) ECO_PATCH=$(ECO_PATCH) ECO_DIR=$(ECO_DIR) \
-	  $(call pnr_run,flow/metal_eco.tcl,$(ECO_DIR)/metal_eco.log) | grep '^eco:' \
-	  || (tail -20 $(ECO_DIR)/metal_eco.log; exit 1)
+	$(call eco_stage,patch)
+
+eco-logic: eco-patched synth-change
+	signoff run signoff/projector.toml --only logic -D eco=$(ECO_NAME) -D layout=6_patched \
+	  --out $(ECO_DIR)/signoff_patched
+
+$(METAL_ECO_STAMP): $(BASE_STAMP)
+	rm -f $(ECO_DIR)/stamps/eco.* && mkdir -p $(ECO_DIR)/stamps
+	$(SUB_MAKE) eco-logic
+	$(call eco_stage,route)
 	$(KLAYOUT_PYTHON) flow/gds.py $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds > $(ECO_DIR)/6_final_gds.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/6_final_gds.log; exit 1)
+	cp $(BASE_DIR)/4_scan_chains.txt $(BASE_DIR)/scan_chains.txt $(ECO_DIR)/
+	$(call tap_slack,$(BASE_DIR),base)
+	$(call tap_slack,$(ECO_DIR),eco)
+	touch $@
+
+# $(call tap_slack,LAYOUT_DIR,NAME): setup and hold slack at both corners on the base nets that
+# the patch loads, in the layout of LAYOUT_DIR with its parasitics
+tap_slack = TAP_DB=$(1)/6_final.odb TAP_SPEF=$(1)/6_final.spef TAP_PATCH=$(ECO_PATCH) TAP_OUT_DIR=$(ECO_DIR) \
+  TAP_REPORT=$(ECO_DIR)/tap_slack_$(2).rpt $(call pnr_run,scripts/tap_slack.tcl,$(ECO_DIR)/tap_slack_$(2).log) \
+  | grep -E '^(tap slack|FAIL)'
 
 # NEGATIVE CASES
 # The stage stops after its checks of the patch, so each case takes seconds.
 # $(call eco_refuse,PATCH,PATTERN): the stage must refuse PATCH with a message that matches PATTERN
-eco_refuse = out=$$(ECO_CHECK_ONLY=1 $(ECO_ENV) ECO_PATCH=$(1) ECO_DIR=$(CHECKS_DIR)/eco \
-  $(call pnr_run,flow/metal_eco.tcl,$(CHECKS_DIR)/eco/$(basename $(notdir $(1))).log) 2>&1); status=$$?; \
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+eco_refuse = out=$$(ECO_CHECK_ONLY=1 $(ECO_ENV) ECO_PATCH=$(1) ECO_DIR=$(ECO_CHECKS_DIR) \
+  $(call pnr_run,flow/metal_eco.tcl,$(ECO_CHECKS_DIR)/$(basename $(notdir $(1))).log) 2>&1); status=$$?; \
   grep -o 'eco: refused:.*' <<< "$$out"; \
   if [ $$status -eq 0 ] || ! grep -q '$(2)' <<< "$$out"; then echo "not refused: $(1)"; exit 1; fi
+# $(call eco_accept,PATCH): the stage must take PATCH
+eco_accept = ECO_CHECK_ONLY=1 $(ECO_ENV) ECO_PATCH=$(1) ECO_DIR=$(ECO_CHECKS_DIR) \
+  $(call pnr_run,flow/metal_eco.tcl,$(ECO_CHECKS_DIR)/$(basename $(notdir $(1))).log) | grep '^eco: patch' \
+  || (tail -3 $(ECO_CHECKS_DIR)/$(basename $(notdir $(1))).log; echo "refused: $(1)"; exit 1)
 
-check-metal-eco-negative: $(FINISH_STAMP)
-	@mkdir -p $(CHECKS_DIR)/eco
+.PHONY: check-metal-eco-negative check-eco-base-negative
+check-metal-eco-negative: $(BASE_STAMP)
+	@mkdir -p $(ECO_CHECKS_DIR)
 	@$(call eco_refuse,tests/cases/eco_undriven.patch,eco: refused: input spare_c0r0_bufx4_0/A would be left unconnected)
 	@$(call eco_refuse,tests/cases/eco_two_drivers.patch,eco: refused: net .* would be driven by .* and spare_c0r0_bufx4_0/Y)
 	@$(call eco_refuse,tests/cases/eco_tie_functional.patch,eco: refused: tie net spare_c0r0_tie_1 would drive the functional pin)
@@ -34,27 +99,34 @@ check-metal-eco-negative: $(FINISH_STAMP)
 	@$(call eco_refuse,tests/cases/eco_scan.patch,eco: refused: line 2: scan_en is a scan net)
 	@$(call eco_refuse,tests/cases/eco_supply.patch,eco: refused: line 2: VSS is a supply net)
 	@$(call eco_refuse,tests/cases/eco_unknown.patch,eco: refused: line 2: unknown pin Z on spare_c0r0_bufx4_0)
-	@ECO_CHECK_ONLY=1 $(ECO_ENV) ECO_PATCH=$(ECO_PATCH) ECO_DIR=$(CHECKS_DIR)/eco \
-	  $(call pnr_run,flow/metal_eco.tcl,$(CHECKS_DIR)/eco/accepted.log) | grep '^eco: patch' \
-	  || (tail -3 $(CHECKS_DIR)/eco/accepted.log; echo "refused: $(ECO_PATCH)"; exit 1)
+	@$(call eco_refuse,tests/cases/eco_scan_link.patch,eco: refused: line 2: hold9000/A carries the scan link to)
+	@$(call eco_accept,tests/cases/eco_scan_load.patch)
+	@$(call eco_accept,$(ECO_PATCH))
+	@$(call eco_accept,eco/rehearsal.patch)
 	@echo "PASS: every negative case was refused"
 
 # The base with one spare inverter moved by a site.
-check-eco-base-negative: $(FINISH_STAMP)
-	@mkdir -p $(CHECKS_DIR)
-	@python3 scripts/base_hash.py $(ECO_BASE_HASH) $(BUILD_DIR)/6_final.def
-	@python3 scripts/move_macro.py $(BUILD_DIR)/6_final.def spare_c2r1_invx2_0 0.054 0.0 $(CHECKS_DIR)/eco_base_moved.def
-	@$(call expect_fail,python3 scripts/base_hash.py $(ECO_BASE_HASH) $(CHECKS_DIR)/eco_base_moved.def,^FAIL base: )
+check-eco-base-negative: $(BASE_STAMP)
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@python3 scripts/base_hash.py $(ECO_BASE_HASH) $(BASE_DIR)/6_final.def
+	@python3 scripts/move_macro.py $(BASE_DIR)/6_final.def spare_c2r1_invx2_0 0.054 0.0 $(ECO_CHECKS_DIR)/eco_base_moved.def
+	@$(call expect_fail,python3 scripts/base_hash.py $(ECO_BASE_HASH) $(ECO_CHECKS_DIR)/eco_base_moved.def,^FAIL base: )
 	@echo "PASS: every negative case was rejected"
 
 # CHECKS ON THE ECO LAYOUT
-# The router may move clock wires next to the patch, so the tree's insertion and skew are read
-# again, and the chain and floorplan rules are held, on the patched layout.
-.PHONY: check-eco-clock-tree check-eco-floorplan
-check-eco-clock-tree:
-	CHECK_DEF=$(ECO_DIR)/6_final.def CHECK_SPEF=$(ECO_DIR)/6_final.spef \
-	  $(call pnr_run,scripts/clock_tree_check.tcl,$(ECO_DIR)/check_clock_tree.log) | grep -E '^(PASS|FAIL|clock_tree:)'
+# The layout checks of the make files run again with the ECO folder as their build folder.
+# The chain order is the base's, and the router may move clock wires next to the patch, so the
+# tree and the chains are read again there.
+ECO_LAYOUT = BUILD_DIR=$(ECO_DIR) FINAL_DEP=$(METAL_ECO_STAMP) FINAL_GDS_DEP=$(METAL_ECO_STAMP) \
+  LAYOUT_KEY=$(METAL_ECO_KEY) SYNTH_DEP=synth-change SYNTH_NETLIST=$(CHANGE_SYNTH) \
+  SPARE_PATCH=$(ECO_PATCH) SPARE_START=$(BASE_DIR)/6_final.def
+ECO_LAYOUT_CHECKS := own-checks check-clock-tree check-floorplan-final check-floorplan-final-negative \
+  check-toplevel check-toplevel-negative check-view-bounds check-view-bounds-negative \
+  check-spares check-spares-negative check-spare-shift check-spare-shift-negative headroom-report
 
-check-eco-floorplan:
-	CHECK_STAGE=final CHECK_DEF=$(ECO_DIR)/6_final.def \
-	  $(call pnr_run,scripts/check_floorplan.tcl,$(ECO_DIR)/check_final.log) | grep -E '^(PASS|FAIL|[0-9]+ passed)'
+.PHONY: eco-views eco-checks
+eco-views: $(METAL_ECO_STAMP)
+	$(SUB_MAKE) $(ECO_LAYOUT) handoff layout-picture
+
+eco-checks: eco-views
+	$(SUB_MAKE) -k $(ECO_LAYOUT) $(ECO_LAYOUT_CHECKS)

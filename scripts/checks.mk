@@ -17,7 +17,8 @@ check-gating: $(FINAL_STAGE)
 check-vt: $(FINAL_STAGE)
 	python3 scripts/vt_share.py $(FINAL_NETLIST)
 
-check-reset: synth
+SYNTH_DEP ?= synth
+check-reset: $(SYNTH_DEP)
 	$(CHECK_ENV) scripts/reset_check.sh rtl
 	$(CHECK_ENV) scripts/reset_check.sh netlist $(SYNTH_NETLIST)
 
@@ -37,22 +38,36 @@ check-negative:
 	@echo "PASS: every negative case was rejected"
 
 # SPARE CELLS
-# Both checks run, and either failing fails the target.
+# Both checks run, and either failing fails the target. On an ECO layout the spares that the
+# patch names are taken: the table gives what is left, and the comparison with the base expects
+# exactly the patch's connections on them and no change on any other spare.
+SPARE_PATCH ?=
+SPARE_START ?= $(BUILD_DIR)/3_place.def
+spare_patch_args = $(if $(SPARE_PATCH),--patch $(SPARE_PATCH))
+
 .PHONY: check-spares check-spares-negative
-check-spares: $(FINISH_STAMP)
+check-spares: $(FINAL_DEP)
 	status=0; \
-	python3 scripts/spare_sites.py $(BUILD_DIR)/6_final.def || status=1; \
-	python3 scripts/spare_compare.py $(BUILD_DIR)/3_place.def $(BUILD_DIR)/6_final.def || status=1; \
+	python3 scripts/spare_sites.py $(spare_patch_args) $(BUILD_DIR)/6_final.def || status=1; \
+	python3 scripts/spare_compare.py $(spare_patch_args) $(SPARE_START) $(BUILD_DIR)/6_final.def || status=1; \
 	exit $$status
 
 # Group c3r0, beside lane 0's bank 0, left out must break the distance bound, and a gate moved by
 # 20 sites must show. An inner group such as c1r1 can go without breaking the bound, which the
-# points beside the bank columns set.
-check-spares-negative: $(FINISH_STAMP)
+# points beside the bank columns set. On an ECO layout, a patch that leaves out the lines of its
+# first spare must fail the comparison, and so must a patch line that cannot be read.
+check-spares-negative: $(FINAL_DEP)
 	@mkdir -p $(CHECKS_DIR)
 	@$(call expect_fail,python3 scripts/spare_sites.py --remove-group c3r0 $(BUILD_DIR)/6_final.def,^FAIL: .* more than)
 	@python3 scripts/move_macro.py $(BUILD_DIR)/6_final.def spare_c2r2_nand2x1_0 1.08 0 $(CHECKS_DIR)/spare_moved.def > /dev/null
-	@$(call expect_fail,python3 scripts/spare_compare.py $(BUILD_DIR)/3_place.def $(CHECKS_DIR)/spare_moved.def,^FAIL: spare_c2r2_nand2x1_0: x )
+	@$(call expect_fail,python3 scripts/spare_compare.py $(spare_patch_args) $(SPARE_START) $(CHECKS_DIR)/spare_moved.def,^FAIL: spare_c2r2_nand2x1_0: x )
+ifneq ($(SPARE_PATCH),)
+	@spare=$$(grep -o -m1 'spare_c[0-9]*r[0-9]*_[a-z0-9]*_[0-9]*/' $(SPARE_PATCH)); \
+	  grep -v "$$spare" $(SPARE_PATCH) > $(CHECKS_DIR)/spare_partial.patch; \
+	  $(call expect_fail,python3 scripts/spare_compare.py --patch $(CHECKS_DIR)/spare_partial.patch $(SPARE_START) $(BUILD_DIR)/6_final.def,^FAIL: $$spare)
+	@sed '0,/^connect /s/^\(connect [^ ]*\) .*/\1/' $(SPARE_PATCH) > $(CHECKS_DIR)/spare_unreadable.patch
+	@$(call expect_fail,python3 scripts/spare_sites.py --patch $(CHECKS_DIR)/spare_unreadable.patch $(BUILD_DIR)/6_final.def,^FAIL: .* cannot read)
+endif
 	@echo "PASS: every negative case was rejected"
 
 # Spare flops in shift mode, and the scan inputs that they feed; the negative case closes the
@@ -61,9 +76,9 @@ spare_shift = CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_SPEF=$(BUILD_DIR)/6_final.
   $(call pnr_run,scripts/spare_shift.tcl,$(BUILD_DIR)/spare_shift_$(1).log)
 
 .PHONY: check-spare-shift check-spare-shift-negative
-check-spare-shift: $(FINISH_STAMP)
+check-spare-shift: $(FINAL_DEP)
 	$(call spare_shift,1) | grep -E '^(PASS|FAIL)'
 
-check-spare-shift-negative: $(FINISH_STAMP)
+check-spare-shift-negative: $(FINAL_DEP)
 	@$(call expect_fail,$(call spare_shift,0),^FAIL spare shift: spare_.* has no clock)
 	@echo "PASS: every negative case was rejected"

@@ -1,6 +1,6 @@
 # TOP-LEVEL READING OF THE HAND-OFF VIEWS
 # One session a corner. The SS session runs first, because the FF session writes the table.
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 TOPLEVEL_DIR := $(BUILD_DIR)/toplevel
 
 # $(call toplevel_run,LEF,SS_VIEW,OUT_DIR)
