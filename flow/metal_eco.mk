@@ -24,8 +24,8 @@ SUB_MAKE = $(MAKE)
 
 METAL_ECO_KEY := $(call stage_key,$(BASE_COMMIT),$(ECO_PATCH) $(BACKEND_SETUP) flow/metal_eco.tcl \
   flow/route_layers.tcl flow/bank_edges.tcl flow/overflow.tcl flow/gds.py)
-$(if $(wildcard $(ECO_DIR)/6_final.gds),,$(shell rm -f $(ECO_DIR)/stamps/eco.*))
-METAL_ECO_STAMP := $(ECO_DIR)/stamps/eco.$(METAL_ECO_KEY)
+$(if $(wildcard $(ECO_DIR)/6_final.gds),,$(shell rm -f $(ECO_DIR)/stamps/metal_eco.*))
+METAL_ECO_STAMP := $(ECO_DIR)/stamps/metal_eco.$(METAL_ECO_KEY)
 
 .PHONY: base synth-change metal-eco eco-patched eco-logic
 base: $(BASE_STAMP)
@@ -60,7 +60,7 @@ eco-logic: eco-patched synth-change
 	  --out $(ECO_DIR)/signoff_patched
 
 $(METAL_ECO_STAMP): $(BASE_STAMP)
-	rm -f $(ECO_DIR)/stamps/eco.* && mkdir -p $(ECO_DIR)/stamps
+	rm -f $(ECO_DIR)/stamps/metal_eco.* && mkdir -p $(ECO_DIR)/stamps
 	$(SUB_MAKE) eco-logic
 	$(call eco_stage,route)
 	$(KLAYOUT_PYTHON) flow/gds.py $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds > $(ECO_DIR)/6_final_gds.log 2>&1 \
