@@ -160,7 +160,7 @@ connect spare_c4r2_ao21x1_0/Y eco_l1b2_enable
 disconnect spare_c4r2_icgx1_0/ENA
 connect spare_c4r2_icgx1_0/ENA eco_l1b2_enable
 
-# LANE 0 BANK 2, OVERFLOW GATES OF GROUP C4R2, FLAG IN GROUP C5R3
+# LANE 0 BANK 2, OVERFLOW GATES OF GROUP C4R2, FLAG IN GROUP C4R3
 create_net eco_l0b2_clamp
 disconnect spare_c4r2_nor2x1_1/A
 connect spare_c4r2_nor2x1_1/A net2715
@@ -169,22 +169,22 @@ connect spare_c4r2_nor2x1_1/B _33775_
 connect spare_c4r2_nor2x1_1/Y eco_l0b2_clamp
 create_net eco_l0b2_clamped
 create_net eco_l0b2_enable
-disconnect spare_c5r3_and2x2_0/A
-connect spare_c5r3_and2x2_0/A _12843_
-disconnect spare_c5r3_and2x2_0/B
-connect spare_c5r3_and2x2_0/B eco_l0b2_clamp
-connect spare_c5r3_and2x2_0/Y eco_l0b2_clamped
-disconnect spare_c5r3_sdfhx1_0/D
-connect spare_c5r3_sdfhx1_0/D eco_l0b2_clamped
-disconnect spare_c5r3_ao21x1_0/A1
-connect spare_c5r3_ao21x1_0/A1 _12843_
-disconnect spare_c5r3_ao21x1_0/A2
-connect spare_c5r3_ao21x1_0/A2 eco_l0b2_clamp
-disconnect spare_c5r3_ao21x1_0/B
-connect spare_c5r3_ao21x1_0/B eco_reset_or_clear
-connect spare_c5r3_ao21x1_0/Y eco_l0b2_enable
-disconnect spare_c5r3_icgx1_0/ENA
-connect spare_c5r3_icgx1_0/ENA eco_l0b2_enable
+disconnect spare_c4r3_and2x2_0/A
+connect spare_c4r3_and2x2_0/A _12843_
+disconnect spare_c4r3_and2x2_0/B
+connect spare_c4r3_and2x2_0/B eco_l0b2_clamp
+connect spare_c4r3_and2x2_0/Y eco_l0b2_clamped
+disconnect spare_c4r3_sdfhx1_0/D
+connect spare_c4r3_sdfhx1_0/D eco_l0b2_clamped
+disconnect spare_c4r3_ao21x1_0/A1
+connect spare_c4r3_ao21x1_0/A1 _12843_
+disconnect spare_c4r3_ao21x1_0/A2
+connect spare_c4r3_ao21x1_0/A2 eco_l0b2_clamp
+disconnect spare_c4r3_ao21x1_0/B
+connect spare_c4r3_ao21x1_0/B eco_reset_or_clear
+connect spare_c4r3_ao21x1_0/Y eco_l0b2_enable
+disconnect spare_c4r3_icgx1_0/ENA
+connect spare_c4r3_icgx1_0/ENA eco_l0b2_enable
 
 # LANE 0 BANK 3, GROUP C5R1
 create_net eco_l0b3_clamp
@@ -262,7 +262,7 @@ connect spare_c4r1_nand2x1_0/Y eco_set_l0b1_l1b1
 disconnect spare_c4r2_nand2x1_0/A
 connect spare_c4r2_nand2x1_0/A spare_c4r2_sdfhx1_0_scan
 disconnect spare_c4r2_nand2x1_0/B
-connect spare_c4r2_nand2x1_0/B spare_c5r3_sdfhx1_0_scan
+connect spare_c4r2_nand2x1_0/B spare_c4r3_sdfhx1_0_scan
 connect spare_c4r2_nand2x1_0/Y eco_set_l1b2_l0b2
 disconnect spare_c5r2_nand2x1_0/A
 connect spare_c5r2_nand2x1_0/A spare_c5r1_sdfhx1_0_scan
