@@ -126,6 +126,7 @@ headroom-probe: $(FINAL_DEP)
 # finish fails.
 .PHONY: headroom-report
 headroom-report: $(FINAL_DEP)
+	mkdir -p $(REPORTS_DIR)
 	out=$$(PROBE_DB=$(PROBE_DB) PROBE_OFFSET=$(PROBE_OFFSET) PROBE_REPORT=$(REPORTS_DIR)/6_final_headroom.rpt \
 	  $(call pnr_run,scripts/headroom_probe.tcl,$(BUILD_DIR)/headroom_probe.log)); \
 	grep -E '^(PASS|FAIL|headroom:)' <<< "$$out"; \
