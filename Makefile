@@ -205,3 +205,4 @@ signoff: eco-views synth-change
 signoff-full: gds handoff layout-picture
 	signoff run signoff/$(DESIGN)_full.toml --out build/signoff/$(DESIGN)-full
 
+include tests/mutants.mk

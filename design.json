@@ -66,7 +66,8 @@
       "+test=extremes",
       "+test=brick",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

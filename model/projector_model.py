@@ -7,6 +7,8 @@ BEATS = 512
 INT32_MIN = -(1 << 31)
 INT32_MAX = (1 << 31) - 1
 
+ERROR_SATURATED = 1 << 3         # ERRORS bit 3
+
 
 # BIT HELPERS
 
@@ -144,6 +146,7 @@ def saturate(value):
 
 
 def backproject(brick, descriptor):
+    """Apply one backprojection descriptor. Returns True if an update was clamped."""
     # Saturation makes the result depend on the order of the updates to one
     # voxel. The model applies them step by step in the order the descriptors
     # are given, which is not the engine's interleaved issue order, so the
@@ -151,10 +154,14 @@ def backproject(brick, descriptor):
     # limits.
     lane = descriptor["lane"]
     value = to_signed(descriptor["value"], 32)
+    clamped = False
     for u, v, w in steps(descriptor):
         for x, y, weight in footprint(u, v):
             index = voxel_index(lane, w, y, x)
-            brick[index] = saturate(brick[index] + rounded_product(value, weight))
+            total = brick[index] + rounded_product(value, weight)
+            brick[index] = saturate(total)
+            clamped |= brick[index] != total
+    return clamped
 
 
 def update_totals(descriptors):
@@ -187,13 +194,26 @@ def order_hazards(brick, descriptors):
 
 def run(brick, descriptors):
     """Apply a descriptor stream. Returns the forward sum words in stream order."""
+    return run_with_errors(brick, descriptors)[0]
+
+
+def run_with_errors(brick, descriptors, errors=0):
+    """As run, and also returns ERRORS after the stream, starting from errors."""
     words = []
     for descriptor in descriptors:
         if descriptor["mode"] == BACKPROJECTION:
-            backproject(brick, descriptor)
+            if backproject(brick, descriptor):
+                errors |= ERROR_SATURATED
         else:
             words.append(forward_word(brick, descriptor))
-    return words
+    return words, errors
+
+
+# ERRORS
+
+def write_errors(errors, data):
+    """ERRORS after a register write of data: each 1 in bits 0 to 3 clears its bit."""
+    return errors & ~(data & 0xF)
 
 
 # BANKS

@@ -6,7 +6,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import projector_model as model
 import workload
-from make_cases import lcg
+from make_cases import lcg, random_brick
 
 
 def segment(u0, v0, du=0, dv=0, w0=0, count=1, lane=0, mode=model.FORWARD, value=0):
@@ -94,6 +94,50 @@ def test_order_hazard_found():
     brick[0] = model.INT32_MAX - 4
     assert model.order_hazards(brick, [up, down]) == [0]
     assert model.order_hazards(brick, [up, up]) == []
+
+
+# ERRORS.SATURATED
+
+def test_saturated_bit():
+    upper = model.voxel_index(0, 0, 0, 0)
+    lower = model.voxel_index(1, 0, 0, 0)
+    onto_limits = [segment(0, 0, mode=model.BACKPROJECTION, value=9),
+                   segment(0, 0, lane=1, mode=model.BACKPROJECTION, value=-9)]
+    brick = model.empty_brick()
+    brick[upper] = model.INT32_MAX - 9
+    brick[lower] = model.INT32_MIN + 9
+    assert model.run_with_errors(brick, onto_limits)[1] == 0
+    assert brick[upper] == model.INT32_MAX and brick[lower] == model.INT32_MIN
+
+    # forward steps over the limits and updates back inside leave it clear
+    forward = [segment(0, 0, count=16), segment(0, 0, count=16, lane=1)]
+    inward = [segment(0, 0, mode=model.BACKPROJECTION, value=-1),
+              segment(0, 0, lane=1, mode=model.BACKPROJECTION, value=1)]
+    assert model.run_with_errors(list(brick), forward + inward)[1] == 0
+
+    # one past either limit sets it
+    for lane, value in ((0, 1), (1, -1)):
+        past = list(brick)
+        step = segment(0, 0, lane=lane, mode=model.BACKPROJECTION, value=value)
+        assert model.run_with_errors(past, [step])[1] == model.ERROR_SATURATED, lane
+        assert past == brick
+
+    # sticky through a stream that clamps nothing
+    assert model.run_with_errors(brick, forward + inward, model.ERROR_SATURATED)[1] == model.ERROR_SATURATED
+
+
+def test_saturated_write_one_to_clear():
+    errors = model.ERROR_SATURATED | 2
+    assert model.write_errors(errors, 0) == errors
+    assert model.write_errors(errors, 7) == model.ERROR_SATURATED
+    assert model.write_errors(errors, model.ERROR_SATURATED) == 2
+    assert model.write_errors(errors, 0xFFFFFFFF) == 0
+
+
+def test_workload_clamps_nothing():
+    back = workload.descriptors(model.BACKPROJECTION)
+    brick = random_brick(back)
+    assert model.run_with_errors(brick, back)[1] == 0
 
 
 # FORWARD AND TRANSPOSE

@@ -335,4 +335,31 @@ module bank_pipe (
 
   assign clamp_seen = clamp_flag;
 
+  // CHECKS
+  // The checks start after the first reset, because the state before it is
+  // arbitrary. They take the clamp again from W's load and the adder rather
+  // than from clamped, so that a wrong clamped still fails here.
+  logic checked;
+
+  initial begin
+    checked = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
+  clamp_sets_flag : assert property (@(posedge clk) disable iff (!checked)
+    $past(!rst & w_load & !brick_write & (total[32] != total[31])) |-> clamp_seen);
+  flag_held_until_clear : assert property (@(posedge clk) disable iff (!checked)
+    $past(!rst & clamp_seen & !saturated_clear) |-> clamp_seen);
+  clear_removes_flag : assert property (@(posedge clk) disable iff (!checked)
+    $past(!rst & saturated_clear & !(w_load & !brick_write & (total[32] != total[31]))) |-> !clamp_seen);
+  flag_rises_on_clamp : assert property (@(posedge clk) disable iff (!checked)
+    $past(!clamp_seen & !(w_load & !brick_write & (total[32] != total[31]))) |-> !clamp_seen);
+  reset_clears_flag : assert property (@(posedge clk) disable iff (!checked)
+    $fell(rst) |-> !clamp_seen);
+
 endmodule

@@ -402,5 +402,9 @@ module cfg_port
     $rose(cfg_ack) |-> $past(request_sample));
   one_command_at_a_time : assert property (@(posedge clk) disable iff (!checked | rst)
     $onehot0({command_load, command_unload, command_abort}));
+  errors_read_takes_saturated : assert property (@(posedge clk) disable iff (!checked)
+    $past(access & (copy_address == REG_ERRORS[5:2])) |-> read_data[3] == $past(saturated));
+  clear_in_access_cycle : assert property (@(posedge clk) disable iff (!checked | rst)
+    saturated_clear == (access & copy_write & (copy_address == REG_ERRORS[5:2]) & copy_wdata[3]));
 
 endmodule

@@ -11,6 +11,7 @@ module projector_tb;
   localparam int TRANSPOSE_SEGMENTS = 32;
   localparam int UNLOAD_ABORT_DELAYS = 48;
   localparam real CFG_PERIOD_NS = 4.0;
+  localparam int LATENCY_TRIALS = 16;
   localparam longint VOXEL_MAX = 64'sd2147483647;
   localparam longint VOXEL_MIN = -64'sd2147483648;
 
@@ -39,6 +40,7 @@ module projector_tb;
   localparam int ERROR_BUSY = 1;
   localparam int ERROR_BAD = 2;
   localparam int ERROR_FRAMING = 4;
+  localparam int ERROR_SATURATED = 8;
 
   localparam int FORWARD = 0;
   localparam int BACK = 1;
@@ -138,13 +140,21 @@ module projector_tb;
     end
   end
 
-  // The configuration clock starts off the compute clock's grid, as the two are asynchronous.
+  // The configuration clock starts off the compute clock's grid, as the two are asynchronous. A test can
+  // stretch one low phase, so that cfg_clk then rises a set time after a rising edge of clk.
+  real cfg_align_ns = -1.0;
+
   initial begin : configuration_clock
     #1.3;
     forever begin
       cfg_clk = 1'b1;
       #(CFG_PERIOD_NS / 2.0);
       cfg_clk = 1'b0;
+      if (cfg_align_ns >= 0.0) begin
+        @(posedge clk);
+        #(cfg_align_ns);
+        cfg_align_ns = -1.0;
+      end
       #(CFG_PERIOD_NS / 2.0);
     end
   end
@@ -332,6 +342,7 @@ module projector_tb;
           index = voxel_index(s.lane, s.w0 + k, corner_v(v, corner), corner_u(u, corner));
           product = (longint'(s.value) * longint'(corner_weight(u, v, corner)) + 2048) >>> 12;
           updated = longint'(model_voxel[index]) + product;
+          if (updated > VOXEL_MAX || updated < VOXEL_MIN) model_errors |= ERROR_SATURATED;
           if (updated > VOXEL_MAX) updated = VOXEL_MAX;
           if (updated < VOXEL_MIN) updated = VOXEL_MIN;
           model_voxel[index] = int'(updated);
@@ -910,6 +921,14 @@ module projector_tb;
     end
   endtask
 
+  // Returns at a falling cfg_clk edge that lies a fixed time after a rising clk edge. Whatever is started
+  // there then meets the same edges of both clocks each time.
+  task automatic align_clocks();
+    cfg_align_ns = 0.25 * clk_period_ns;
+    wait (cfg_align_ns < 0.0);
+    @(negedge cfg_clk);
+  endtask
+
   task automatic wait_unload_index(int count, int limit = 40000);
     int waited;
     waited = 0;
@@ -1009,7 +1028,12 @@ module projector_tb;
 
   task automatic clear_errors();
     reg_write(ADDR_ERRORS, 32'h7);
-    model_errors = 0;
+    model_errors &= ERROR_SATURATED;
+  endtask
+
+  task automatic clear_saturated();
+    reg_write(ADDR_ERRORS, ERROR_SATURATED);
+    model_errors &= ~ERROR_SATURATED;
   endtask
 
   task automatic set_halt(bit halt);
@@ -2471,6 +2495,222 @@ module projector_tb;
     unload_brick();
   endtask
 
+  // RUN: SATURATION
+  // A step at whole coordinates gives voxel (u, v) the weight 4096 and its three neighbours 0, so it adds
+  // exactly the value to that one voxel.
+  function automatic logic [127:0] single_update(int lane, int w, int v, int u, int value);
+    return encode(u * ONE, v * ONE, 0, 0, w, 1, lane, BACK, value);
+  endfunction
+
+  task automatic scratch_limits();
+    for (int i = 0; i < VOXELS; i++) begin
+      scratch_voxel[i] = (i < VOXELS / 2) ? 32'h7FFF_FFFF : 32'h8000_0000;
+    end
+  endtask
+
+  // A clamp at the upper limit in lane 0 against one access to ERRORS that is posted a cfg_clk cycle after
+  // the clocks are aligned, so the access acts at the same clk edge in every trial and only the update
+  // moves. The update is released at the given rising clk edge after the alignment. Returns bit 3 as the
+  // read returned it, or as it reads after the write of 1.
+  task automatic saturation_trial(bit write_one, int release_edge, output bit saturated);
+    logic [31:0] data;
+    clear_saturated();
+    ray_hold = 1'b1;
+    send(single_update(0, 3, 2, 5, 1));
+    align_clocks();
+    fork
+      begin
+        @(negedge cfg_clk);
+        if (write_one) begin
+          reg_write(ADDR_ERRORS, ERROR_SATURATED);
+        end else begin
+          reg_read(ADDR_ERRORS, data);
+        end
+      end
+      begin
+        repeat (release_edge) @(posedge clk);
+        ray_hold = 1'b0;
+      end
+    join
+    settle("after a clamp against an access to ERRORS");
+    if (write_one) reg_read(ADDR_ERRORS, data);
+    saturated = data[3];
+    if (data[2:0] !== model_errors[2:0]) fail($sformatf("ERRORS reads %h in a trial of SATURATED", data));
+    if (!saturated) model_errors &= ~ERROR_SATURATED;
+  endtask
+
+  task automatic run_saturation();
+    logic [31:0] status;
+    int accepted_before;
+    bit read_set [LATENCY_TRIALS];
+    bit left_set [LATENCY_TRIALS];
+    int first_clear;
+    reset_both();
+
+    // middle values, with a few voxels next to the limits
+    scratch_random(1 << 20);
+    scratch_voxel[voxel_index(0, 1, 2, 3)] = 32'h7FFF_FFFA;
+    scratch_voxel[voxel_index(0, 2, 5, 6)] = 32'h8000_0005;
+    scratch_voxel[voxel_index(1, 4, 1, 1)] = 32'h7FFF_FFFA;
+    scratch_voxel[voxel_index(1, 5, 3, 4)] = 32'h8000_0005;
+    scratch_voxel[voxel_index(0, 7, 4, 2)] = 32'h7FFF_FFF6;
+    scratch_voxel[voxel_index(1, 8, 6, 5)] = 32'h8000_0009;
+    load_scratch();
+    expect_errors("after a load next to the limits");
+
+    // updates that land exactly on a limit
+    send(single_update(0, 7, 4, 2, 9));
+    send(single_update(1, 8, 6, 5, -9));
+    settle("after updates onto both limits");
+    expect_errors("after updates onto both limits");
+
+    // a clamp at each limit in each lane, the other lane idle or updating without a clamp
+    send(single_update(0, 1, 2, 3, 9));
+    settle("after a clamp at the upper limit in lane 0");
+    expect_errors("after a clamp at the upper limit in lane 0");
+    clear_saturated();
+    expect_errors("after SATURATED is cleared");
+
+    send(single_update(0, 2, 5, 6, -9));
+    settle("after a clamp at the lower limit in lane 0");
+    expect_errors("after a clamp at the lower limit in lane 0");
+    clear_saturated();
+
+    send(single_update(1, 4, 1, 1, 9));
+    settle("after a clamp at the upper limit in lane 1");
+    expect_errors("after a clamp at the upper limit in lane 1");
+    clear_saturated();
+
+    send(encode(ONE / 2, 6 * ONE + ONE / 2, 0, 0, 0, 16, 0, BACK, 5000));
+    send(single_update(1, 5, 3, 4, -9));
+    settle("after a clamp at the lower limit in lane 1");
+    expect_errors("after a clamp at the lower limit in lane 1");
+    clear_saturated();
+    expect_errors("after SATURATED is cleared");
+
+    // sticky through later work that clamps nothing
+    send(single_update(0, 1, 2, 3, 1));
+    settle("after a clamp of a voxel at the limit");
+    send(encode(5 * ONE + ONE / 2, ONE + ONE / 2, 0, 0, 0, 16, 0, BACK, -3000));
+    send(encode(ONE + ONE / 2, 5 * ONE + ONE / 2, 0, 0, 0, 16, 1, BACK, 7000));
+    settle("after backprojection without a clamp");
+    for (int lane = 0; lane < 2; lane++) begin
+      send(encode(ONE / 3, ONE / 2, ONE / 3, ONE / 5, 0, 16, lane, FORWARD, 20 + lane));
+    end
+    settle("after forward segments");
+    unload_brick();
+    scratch_random(1 << 24);
+    load_scratch();
+    expect_errors("after work that clamps nothing");
+
+    // only a 1 in bit 3 clears it, and bits 0 to 2 clear apart from it
+    command(5);
+    model_errors |= ERROR_BAD;
+    expect_errors("with BAD_COMMAND and SATURATED set");
+    clear_errors();
+    expect_errors("after a write of 7");
+    reg_write(ADDR_ERRORS, 0);
+    expect_errors("after a write of 0");
+    command(0);
+    model_errors |= ERROR_BAD;
+    clear_saturated();
+    expect_errors("after SATURATED alone is cleared");
+    clear_errors();
+
+    // the compute reset clears it, the configuration reset alone does not
+    scratch_limits();
+    load_scratch();
+    send(single_update(0, 4, 1, 1, 1));
+    settle("after a clamp before the resets");
+    expect_errors("after a clamp before the resets");
+    pulse_port_reset(3);
+    wait_cycles(20);
+    expect_errors("after a configuration reset");
+    pulse_engine_reset(10);
+    wait_cycles(20);
+    expect_errors("after a compute reset");
+
+    // A read and a write of 1 that act at the same edge must disagree. An access that acts at or before the
+    // edge at which W takes the clamped word reads the bit clear, and a write of 1 there leaves it set. One
+    // that acts at the next edge or later reads it set, and a write of 1 there clears it. The update moves
+    // by one clk cycle from trial to trial, over both sides of the clamp.
+    scratch_limits();
+    load_scratch();
+    first_clear = -1;
+    for (int release_edge = 0; release_edge < LATENCY_TRIALS; release_edge++) begin
+      saturation_trial(1'b0, release_edge, read_set[release_edge]);
+      saturation_trial(1'b1, release_edge, left_set[release_edge]);
+      if (verbose) $display("TRACE release at edge %0d: read %b, left after the write %b", release_edge,
+                            read_set[release_edge], left_set[release_edge]);
+      if (read_set[release_edge] == left_set[release_edge]) begin
+        fail($sformatf("an update released at edge %0d: the read returns SATURATED %b and the write of 1 leaves it %b",
+                       release_edge, read_set[release_edge], left_set[release_edge]));
+      end
+      if (first_clear < 0 && !read_set[release_edge]) first_clear = release_edge;
+      if (first_clear >= 0 && read_set[release_edge]) begin
+        fail($sformatf("an update released at edge %0d is read, one released at edge %0d is not", release_edge,
+                       first_clear));
+      end
+    end
+    if (first_clear < 2 || first_clear > LATENCY_TRIALS - 2) begin
+      fail($sformatf("the trials do not reach both sides of the clamp (first missed at edge %0d)", first_clear));
+    end
+    $display("INFO SATURATED read from an update released up to edge %0d", first_clear - 1);
+
+    // Forward steps over voxels at the limits, after a backprojection whose last update clamped in every
+    // bank. The adders keep those totals, which are out of range, while the forward steps pass.
+    for (int lane = 0; lane < 2; lane++) begin
+      send(encode(2 * ONE + ONE / 2, 3 * ONE + ONE / 2, ONE / 4, -ONE / 8, 0, 16, lane, BACK,
+                  lane == 0 ? 32'h7FFF_FFFF : 32'h8000_0000));
+    end
+    settle("after clamps in every bank");
+    expect_errors("after clamps in every bank");
+    clear_saturated();
+    expect_errors("after SATURATED is cleared");
+    for (int lane = 0; lane < 2; lane++) begin
+      send(encode(ONE / 3, ONE / 2, ONE / 3, ONE / 5, 0, 16, lane, FORWARD, 30 + lane));
+      send(encode(2 * ONE + ONE / 2, 3 * ONE + ONE / 2, ONE / 4, -ONE / 8, 0, 16, lane, FORWARD, 32 + lane));
+    end
+    settle("after forward steps over the limits");
+    expect_errors("after forward steps over the limits");
+
+    // A brick load of limit values after two clamps in a row on one voxel in every bank. The second
+    // update takes its base straight from W, and the adder keeps reading W while the load fills it.
+    for (int lane = 0; lane < 2; lane++) begin
+      repeat (2) send(encode(5 * ONE + ONE / 3, 6 * ONE + ONE / 5, 0, 0, 9, 1, lane, BACK,
+                             lane == 0 ? 40000 : -40000));
+    end
+    settle("after clamps at distance one");
+    expect_errors("after clamps at distance one");
+    clear_saturated();
+    expect_errors("after SATURATED is cleared");
+    scratch_limits();
+    load_scratch();
+    expect_errors("after a load of limit values");
+    for (int lane = 0; lane < 2; lane++) begin
+      send(encode(4 * ONE + ONE / 3, 5 * ONE + ONE / 5, -ONE / 6, ONE / 9, 0, 16, lane, FORWARD, 40 + lane));
+    end
+    settle("after forward steps over a loaded brick at the limits");
+    expect_errors("after forward steps over a loaded brick at the limits");
+
+    // Writes of 1 while every update clamps, so that some act in the cycle of a set, which must win. The
+    // stream is still running after the last write, so the bit ends set.
+    accepted_before = accepted_count;
+    for (int i = 0; i < 64; i++) begin
+      send(encode(pick(STREAM_TEST, 0, 6) * ONE + pick(STREAM_TEST, ONE / 8, 7 * ONE / 8),
+                  pick(STREAM_TEST, 0, 6) * ONE + pick(STREAM_TEST, ONE / 8, 7 * ONE / 8), 0, 0, 0, 16, i % 2,
+                  BACK, i % 2 == 0 ? 1 << 20 : -(1 << 20)));
+    end
+    wait_accepted(accepted_before + 4);
+    repeat (6) reg_write(ADDR_ERRORS, ERROR_SATURATED);
+    reg_read(ADDR_STATUS, status);
+    if (status[0] !== 1'b0) fail("the clamping stream ended before the last write of 1");
+    settle("after writes of 1 during clamps");
+    expect_errors("after writes of 1 during clamps");
+    check_counters("at the end of the saturation run");
+    unload_brick();
+  endtask
+
   // MAIN
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -2493,6 +2733,7 @@ module projector_tb;
       "brick": run_brick();
       "registers": run_registers();
       "resets": run_resets();
+      "saturation": run_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
