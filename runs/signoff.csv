@@ -11,25 +11,8 @@ projector,exceptions,7
 projector,hold_slack_ns,0.007597
 projector,max_delays_ns,10.833
 projector,period_ns,0.833
-projector,power_mw,84.2317
-projector,setup_slack_ns,0.035762
-projector,synth_cells,38900
-projector,timed_endpoints,59211
-projector,wire_length_um,517419
-projector-eco,bench_backprojection_steps_per_cycle,1.979
-projector-eco,bench_cycles,12969
-projector-eco,bench_forward_steps_per_cycle,1.994
-projector-eco,bench_slanted_forward_steps_per_cycle,1.855
-projector-eco,cell_area_um2,8083.43
-projector-eco,core_area_um2,16454.5
-projector-eco,die_area_um2,17563.3
-projector-eco,excepted_endpoints,456
-projector-eco,exceptions,7
-projector-eco,hold_slack_ns,0.007597
-projector-eco,max_delays_ns,10.833
-projector-eco,period_ns,0.833
-projector-eco,power_mw,84.2334
-projector-eco,setup_slack_ns,0.035761
-projector-eco,synth_cells,38900
-projector-eco,timed_endpoints,59211
-projector-eco,wire_length_um,517499
+projector,power_mw,84.2382
+projector,setup_slack_ns,0.034381
+projector,synth_cells,39057
+projector,timed_endpoints,59301
+projector,wire_length_um,518632
