@@ -22,7 +22,11 @@ designer would reject could meet, or whose checks cannot fail. Findings E1 to
 E5 come from the review of the ECO-ready base layers (1.3), which looked for
 requirements that contradict each other or the held targets, spares that a
 metal-only change could not use, a headroom figure that a trick could meet,
-and checks that cannot fail or cannot run.
+and checks that cannot fail or cannot run. Findings F1 to F5 come from the
+review of the saturation status change (1.4), which read its definition
+against the requirements, the plan, the records of release 1.3, the RTL of
+the register port and bank pipe, the ECO stage and the sign-off tool's
+notes, and ran no flow.
 
 .. list-table::
    :header-rows: 1
@@ -386,3 +390,65 @@ and checks that cannot fail or cannot run.
        for the spares, since the structure check reports nothing for them.
      - ``check-metal-eco-negative`` and ``check-eco-base-negative`` in
        ``make signoff``; the run record Metal-only ECO rehearsal
+   * - F1
+     - The open equivalence row covers the whole item ``equiv:registers``,
+       so a patch that leaves lane 1's flags out of the OR differs only in a
+       next state inside that open item and gets the same SIGNOFF OPEN as
+       the right patch. The row's stand-in, ``make equiv``, reads the placed
+       netlist, which never holds the patch.
+     - high
+     - The wrong patch is aimed at the sign-off's ``rtl`` check and the
+       gate-level bench as two faults of the release configuration. The run
+       record quotes ``points.txt`` of ``equiv`` and ``rtl`` and shows that
+       only unused spare flops are listed there, and the row's stand-in is
+       restated for the ECO layout.
+     - faults ``eco_lane1_flags_rtl`` and ``eco_lane1_flags_gatesim`` in
+       ``signoff/projector.toml``; run record Saturation status
+   * - F2
+     - The base and the new RTL's builds shared one folder: in a clean
+       checkout of 1.4 the ECO stage built a whole 1.4 layout and then
+       failed the base hash, and the synthesis for ``files.synth`` or a
+       full-layer build would rewrite the files that ``frozen.start`` and
+       the spare and probe checks read.
+     - high
+     - The base is built in ``build/base`` from release 1.3's committed
+       files, taken from the repository by commit, and the 1.4 synthesis,
+       the ECO layout and a full-layer build have folders of their own.
+       Each check reads the folder that it judges.
+     - ``make signoff`` from a clean checkout (release run); the base hash
+       check and its negative case
+   * - F3
+     - Forward steps and brick beats leave the adder holding the last
+       update's total, so a flag loaded on every W load from the overflow
+       sets the bit again after a clamp and a clear, yet passes a brick
+       load or forward run started from reset.
+     - medium
+     - The flag follows the update that W takes (no brick write). The
+       forward and brick-load cases run after a backprojection whose last
+       update in every bank clamped, with the bit cleared first, one ending
+       on a distance-one step, and a mutant sets the flag on brick writes.
+     - bench run ``saturation``; ``make check-mutants``
+   * - F4
+     - Each spare group has one clock gate for its two flops and the
+       library has no tie-high cell, so per-bank flags with per-bank
+       enables cannot share a group, and an enable shared across two banks
+       would load one bank's flag on the other's writes.
+     - medium
+     - Flops that share a gate share a functional enable in the RTL, else
+       each takes a group: each flag has a group of its own. The spares left
+       after the change count a flop behind a driven gate as used.
+     - the plan's section Saturation status; ``make check-spares`` on the
+       ECO layout (spares left)
+   * - F5
+     - Neither W's cycle nor the compute-side access is visible at the
+       ports, and a read's sample moves with the phase of the 4 ns clock,
+       so extra cycles of latency pass every port-level case. "Reset" did
+       not say which reset.
+     - low
+     - The latency is stated against the compute-side access, and for
+       firmware as covering every update written before ``STATUS`` reads
+       ``IDLE``, and RTL assertions check it with the clear window.
+       ``rst_n`` clears the bit and ``cfg_rst_n`` alone leaves it, with a
+       case for each.
+     - assertions in ``bank_pipe`` and ``cfg_port``; bench run
+       ``saturation``; latency mutants in ``make check-mutants``

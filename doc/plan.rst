@@ -552,6 +552,15 @@ The freeze stands again from release 1.2, with the RTL of release 1.0.
 Release 1.3 keeps it: its spare cells are created by the flow rather than
 by a spare-cell module in the RTL (section Spare cells).
 
+Release 1.4 changes the RTL for one reason, the saturation status that the
+architecture adds as a late change (architecture, section Late change:
+saturation status). Firmware must learn when a backprojection has clamped
+a voxel, because a clamped brick is no longer the transpose of the forward
+projection. The change is a clamp flag in each bank pipe, the clear and the
+OR of the flags in the register port, and bit 3 of the ``ERRORS`` read
+(section Saturation status). It is made in the metal layers of the 1.3
+base, and the rest of the RTL is that of release 1.0.
+
 Macros
 ~~~~~~
 
@@ -930,6 +939,51 @@ Two sign-off checks cannot take the spare flops (see ``signoff/pending``).
 The equivalence leaves the next state of 15 of them undecided, and the
 timing gives them no clock in shift mode, although there ``scan_en`` opens
 their gate. ``make equiv`` and ``make check-spare-shift`` stand in.
+
+Saturation status (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds bit 3 of ``ERRORS``, ``SATURATED``, as a metal-only
+change on the base layers of release 1.3, made with its spares. Its
+function, latency and resets are in the interface specification (section
+Registers).
+
+Each bank pipe holds a clamp flag beside its W register. The flag is set
+when W takes an update whose 33-bit total lies outside the signed 32-bit
+range (``w_load``, no brick write, and the two top bits of the total
+differ), so it follows the update that W takes. A forward step or a brick
+beat leaves the adder's operands as the last update set them, and a brick
+write into W would otherwise see that stale total. The flag stays set until
+a write of 1 to bit 3 or the reset, and a set wins over a clear in the same
+cycle. Bit 3 of the ``ERRORS`` read is the OR of the eight flags. The only
+load that the change adds to the U-stage loop is the tap on the overflow.
+
+The flags are sticky themselves, and the register port holds no bit of its
+own, for two reasons:
+
+* Each spare flop sits behind its group's clock gate, whose enable the
+  change drives, and the library has no tie-high cell. Flops that share a
+  gate must share a functional enable, so each flag takes a group of its
+  own: its gate opens for the bank's clamped write, the reset or a clear.
+  The second flop of each of those eight groups counts as used.
+* In trials of the sign-off's logic checks on the patched netlist, a
+  sticky bit in the register port, set from the eight new flags, was left
+  without a partner in both the comparison with synthesis and the one with
+  the RTL, while a new register whose inputs came from registers that keep
+  their names was paired (run record Saturation status, trials A to H). The
+  RTL was restructured as above on that report. The reset enters the
+  flags' gates from the reset synchronizer's own output, because with a
+  net of the reset tree there the flags were left without a partner too.
+
+The flag loads its clamped-write term under an enable of ``rst``, that
+term or the clear, so the reset only opens the gate. No W load comes while
+the reset is asserted, since the stages before W are reset in its first
+cycle, and the flag then loads 0.
+
+The change in the metal layers is ``eco/saturation.patch``, which the
+metal-only ECO stage applies to the rebuilt base (section Spare cells and
+the run record). It names every spare that it uses and every base net that
+it taps; ``scripts/patch_taps.py`` lists them by kind, group and distance.
 
 Power grid
 ----------

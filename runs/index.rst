@@ -282,3 +282,39 @@ records beside this file give the cause and the fix.
      - 0 in the incremental route
      - 0 router, 0 deck
      - 17,563 um2, 63.3%
+   * - saturation patch, trials A to H on the patched, unrouted netlist
+       (Saturation status)
+     - the sign-off's logic checks only; H taken
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - 17,563 um2
+   * - saturation patch with lane 0 bank 2's flag in group c5r3 (Saturation
+       status)
+     - ECO stage, flow timing; the project's layout checks passed
+     - +13.4
+     - 0
+     - +7.7
+     - 0 in the incremental route, probe 1
+     - 0 router
+     - 17,563 um2
+   * - saturation patch, the release 1.4 layout (Saturation status)
+     - sign-off, open only the two tool rows for the unused spare flops;
+       frozen passed (0 cells added or moved, 124 nets rerouted)
+     - +34.4 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0 in the incremental route, probe 0
+     - 0 router, 0 deck
+     - 17,563 um2, 63.3%
+   * - full-layer build of the 1.4 RTL, not released (Saturation status)
+     - sign-off of the full configuration; fails record (no rows), the two
+       tool rows open
+     - +33.3 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - not read
+     - 0 router, 0 deck
+     - 17,563 um2, 63.1%
