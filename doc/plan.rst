@@ -1287,9 +1287,18 @@ from this plan and the interface specification and runs the following.
      - each reset alone in mid-traffic and at every phase of a register
        access, a request held across a reset, and an access in the first
        cycle after each reset ends
+   * - ``saturation``
+     - ``ERRORS.SATURATED``: a clamp at each limit in each lane alone,
+       updates landing exactly on a limit, forward steps and a brick load
+       of limit values after a backprojection whose last update clamped in
+       every bank (one ending on a distance-one step), stickiness, writes
+       of 1, 0 and 0x7, ``rst_n`` and ``cfg_rst_n``, and a sweep that puts
+       one clamp 0 to 15 cycles before a read and a clear at a fixed edge
 
 The project's own scripts cover what the sign-off command does not measure:
 
+* thirteen mutants of the saturation status, each of which must fail a
+  bench run (``make check-mutants``)
 * a scan shift simulation through all chains of the final netlist
 * a four-state simulation in which no control output is unknown after reset
 * the share of gated flops (at least 85%) on the synthesized and final
