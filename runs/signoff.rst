@@ -274,3 +274,50 @@ the ECO stage's refusals, the base hash check and its negative case, the
 clock tree (297.6 ps, 43.2 ps) and the top-level read of the 1.3 views.
 ``runs/signoff_paths.rst`` was written from the work-tree run of the same
 layout.
+
+Release 1.4 run
+---------------
+
+``make signoff`` ran on a fresh clone of commit 6f1b852 (tag ``v1.4``),
+beside the project, with an empty build folder and an empty home folder, in
+40 minutes, and exited with status 0. It built the release 1.3 base from
+commit 7cead4c (hash check passed), synthesized the 1.4 RTL, ran the ECO
+stage's patch phase and the sign-off's logic checks on the patched netlist
+(size, structure, crossings, frozen and ``rtl`` passed, ``equiv`` open on
+unused spare flops only), routed the patch, and signed the ECO layout off.
+Its final DEF equals that of the work-tree sign-off of e2e37fe byte for
+byte (sha256 e86fc57c...)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  structure    7 of 7 items passed, 125 s
+    PASS  slack        36 of 36 items passed, 331 s
+    PASS  frozen       10 of 10 items passed, 377 s
+    OPEN  equiv        5 of 6 items passed, 406 s
+            error registers: 10 of 11205 registers' next states are undecided: spare_c0r0_sdfhx1_0, ...
+    PASS  gatesim      24 of 24 items passed, 902 s
+    PASS  power        4 of 4 items passed, 929 s
+    PASS  drc          3 of 3 items passed, 983 s
+    PASS  rtl          7 of 7 items passed, 1003 s
+    PASS  ir           2 of 2 items passed, 1015 s
+    OPEN  constrained  17 of 19 items passed, 1146 s
+            fail endpoints/shift: 10 endpoints are unconstrained: u_brick_port.g_buffer[3].stored_data[61]$_DFF_P_/SI, ...
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 310 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN projector (not signed off): 30 passed; open: equiv, constrained; not applicable: antenna, levels
+
+The report gives setup slack +34.4 ps, hold slack +7.6 ps, 84.24 mW of
+workload power (the goal of 84.6 mW met) and an IR drop of 1.83%. The two
+open checks are those of the ``tool:`` rows in ``signoff/pending``: the
+undecided registers are the ten spare flops that the change leaves unused
+and that feed a scan input, and the unconstrained endpoints are the scan
+inputs after those ten flops (run record Saturation status). The faults
+planted the change with lane 1's flags left out of the OR, and ``rtl`` and
+the gate-level bench caught it. The project's own checks on the ECO layout
+passed after it: the clock tree (297.7 ps, 43.1 ps), the final floorplan and
+chains, the spare checks with the patch and their negative cases, the spare
+flops' shift timing, the view bounds, the top-level read of the 1.4 views,
+the headroom probe (0 tracks), the ECO stage's refusals and the base hash
+check with their negative cases. ``runs/signoff_paths.rst`` was written
+from this run.
