@@ -553,10 +553,10 @@ Release 1.3 keeps it: its spare cells are created by the flow rather than
 by a spare-cell module in the RTL (section Spare cells).
 
 Release 1.4 changes the RTL for one reason, the saturation status that the
-architecture adds as a late change (architecture, section Late change:
-saturation status). Firmware must learn when a backprojection has clamped
-a voxel, because a clamped brick is no longer the transpose of the forward
-projection. The change is a clamp flag in each bank pipe, the clear and the
+architecture adds as a late change (Projector engine architecture, section
+Late change: saturation status). Firmware must learn when a backprojection
+has clamped a voxel, because a clamped brick is no longer the transpose of
+the forward projection. The change is a clamp flag in each bank pipe, the clear and the
 OR of the flags in the register port, and bit 3 of the ``ERRORS`` read
 (section Saturation status). It is made in the metal layers of the 1.3
 base, and the rest of the RTL is that of release 1.0.
