@@ -4,10 +4,20 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 DESIGN := projector
-BUILD_DIR ?= build/$(DESIGN)
+
+# SLOTS
+# The chip's slot for the block: wide (the main line) or tall (the derivative), e.g.
+# make SLOT=tall finish. Each slot has its own settings (flow/slots/SLOT.tcl) and its own build,
+# view, ECO and sign-off folders (flow/slots/SLOT.mk).
+SLOTS := wide tall
+SLOT ?= wide
+$(if $(filter $(SLOT),$(SLOTS)),,$(error SLOT is '$(SLOT)', not one of $(SLOTS)))
+export SLOT
+include flow/slots/$(SLOT).mk
+BUILD_DIR ?= build/$(SLOT_BUILD)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard sdc/*.sdc)
-LAYOUT_FILES := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+LAYOUT_FILES := flow/settings.tcl flow/slots/$(SLOT).tcl flow/setup.tcl $(SDC_FILES)
 
 export FLOW_HOME
 export RESULTS_DIR := $(BUILD_DIR)
@@ -60,6 +70,9 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 	touch $@
 
 # CHECKS
+# The checks hold the slot's targets from their own table, and take the slot from CHECK_SLOT.
+export CHECK_SLOT := $(SLOT)
+
 check-floorplan: $(PLACE_STAMP)
 	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/2_floorplan.def \
 	  $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD_DIR)/check_floorplan.log) | grep -E '^(PASS|FAIL|[0-9]+ passed)'
@@ -72,9 +85,13 @@ floorplan_reject = out=$$(CHECK_STAGE=$(or $(3),floorplan) CHECK_DEF=$(1) \
   echo "$$out" | grep '^FAIL'; \
   if [ $$status -eq 0 ] || ! grep -q '$(2)' <<< "$$out"; then echo "not rejected: $(2)"; exit 1; fi
 
-# Lane 0 with bank 1 moved 4 um east, which leaves an 8 um channel in front of bank 2,
-# and with bank 1 moved 1 um north into the rows above it. A brick input pin moved 74.1 um east lies
-# past the midpoint of the north edge wherever the placer put it.
+# On both slots, lane 0 with bank 1 moved 4 um east, which leaves an 8 um channel in front of
+# bank 2, and with bank 1 moved 1 um north into the rows above it. On the wide slot, a brick
+# input pin moved 74.1 um east lies past the midpoint of the north edge wherever the placer put
+# it. On the tall slot, a register port pin is moved along the west edge to three quarters of
+# its height, into the scan span, a brick input pin is put in the middle of the south edge, and
+# the slot's settings are set at 1.25 to 1 with width and height swapped. The tall cases move
+# the pins from wherever the placer put them to points taken from the die's size.
 .PHONY: check-floorplan-negative
 check-floorplan-negative: $(PLACE_STAMP)
 	@mkdir -p $(CHECKS_DIR)
@@ -84,13 +101,28 @@ check-floorplan-negative: $(PLACE_STAMP)
 	@python3 scripts/move_macro.py $(BUILD_DIR)/2_floorplan.def u_lane0.u_bank1.u_ram.u_macro 0.0 1.0 \
 	  $(CHECKS_DIR)/floorplan_halo.def
 	@$(call floorplan_reject,$(CHECKS_DIR)/floorplan_halo.def,^FAIL keepout: u_lane0.u_bank1.u_ram.u_macro)
+ifeq ($(SLOT),wide)
 	@python3 scripts/move_macro.py $(BUILD_DIR)/3_place.def 'brick_in_tdata[101]' 74.1 0.0 \
 	  $(CHECKS_DIR)/placed_pin.def
 	@$(call floorplan_reject,$(CHECKS_DIR)/placed_pin.def,^FAIL pin_edge: brick_in_tdata\[101\] at ,placed)
+else ifeq ($(SLOT),tall)
+	@python3 scripts/move_macro.py $(BUILD_DIR)/3_place.def 'cfg_wdata[0]' left 0.775 \
+	  $(CHECKS_DIR)/placed_register_pin.def
+	@$(call floorplan_reject,$(CHECKS_DIR)/placed_register_pin.def,^FAIL pin_edge: cfg_wdata\[0\] at left ,placed)
+	@python3 scripts/move_macro.py $(BUILD_DIR)/3_place.def 'brick_in_tdata[101]' bottom 0.5 \
+	  $(CHECKS_DIR)/placed_brick_pin.def
+	@$(call floorplan_reject,$(CHECKS_DIR)/placed_brick_pin.def,^FAIL pin_edge: brick_in_tdata\[101\] at bottom ,placed)
+	@sed -e 's/^set die_aspect [0-9.]*/set die_aspect 1.25/' -e 's/^set die_width /set die_swap /' \
+	  -e 's/^set die_height /set die_width /' -e 's/^set die_swap /set die_height /' \
+	  flow/slots/tall.tcl > $(CHECKS_DIR)/settings_ratio.tcl
+	@cp $(BUILD_DIR)/2_floorplan.def $(CHECKS_DIR)/settings_ratio.def
+	@export SLOT_SETTINGS=$(CHECKS_DIR)/settings_ratio.tcl; \
+	  $(call floorplan_reject,$(CHECKS_DIR)/settings_ratio.def,^FAIL settings_aspect: die_aspect 1.25)
+endif
 	@echo "PASS: every negative case was rejected"
 
 early: $(PLACE_STAMP)
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def --out $(BUILD_DIR)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(BUILD_DIR)/signoff_early
 
 equiv: $(PLACE_STAMP)
 	$(call reference_run,$(BUILD_DIR)/reference.v,$(RTL_FILES)) > $(BUILD_DIR)/reference.log 2>&1 \
@@ -124,7 +156,12 @@ check-equiv-final-negative: $(FINAL_DEP)
 	@$(call equiv_reject,final_weight_gate,driver:u_lane0.u_stepper.d_weight[51]$$_DFF_P_/D,--cell XOR2x1_ASAP7_75t_L,.*)
 	@echo "PASS: every negative case was rejected"
 
-ci-flow: check-floorplan check-floorplan-negative early equiv
+# The derivative's floorplan and its checks, in a make of its own for the tall slot
+.PHONY: ci-flow-tall
+ci-flow-tall:
+	$(MAKE) SLOT=tall check-floorplan check-floorplan-negative
+
+ci-flow: check-floorplan check-floorplan-negative early equiv ci-flow-tall
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
@@ -191,7 +228,7 @@ sim:
 
 # The testbench, its design rules, coverage and mutants, as the sign-off command runs them
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_bench
 
 # CONTINUOUS INTEGRATION
 # CI stops at global placement, so its gating and threshold-voltage checks
@@ -206,7 +243,7 @@ ci-netlist-checks: place
 # WORST PATHS ON RECORD
 # Excerpts of the last sign-off run's own timing reports, for runs/.
 # RUN_NAME names the run in the excerpt, e.g. RUN_NAME="clean checkout of 1d80637".
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 RUN_NAME ?=
 .PHONY: signoff-paths
 signoff-paths:
@@ -233,12 +270,48 @@ SIGNOFF_CHECKS := own-checks check-clock-tree check-floorplan check-floorplan-ne
   check-view-bounds check-view-bounds-negative check-spares check-spares-negative \
   check-spare-shift check-spare-shift-negative headroom-probe headroom-wide \
   equiv-final check-equiv-final-negative check-metal-eco-negative check-eco-base-negative \
-  check-hold-cells check-hold-cells-negative
-.PHONY: signoff
-signoff: gds handoff layout-picture
+  check-hold-cells check-hold-cells-negative stall-path $(SLOT_CHECKS)
+.PHONY: signoff signoff-slot
+signoff-slot: gds handoff layout-picture
 	status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECK_MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
+
+# Every slot in a make of its own, the main line first.
+signoff:
+	status=0; \
+	for slot in $(SLOTS); do $(CHECK_MAKE) SLOT=$$slot signoff-slot || status=1; done; \
+	exit $$status
+
+# STALL PATH
+# The stall into the frozen stages' clock gates, and each lane's descriptor take into its queue,
+# at the slow corner on the final layout. A report: the sign-off's timing judges the slack.
+.PHONY: stall-path
+stall-path: $(FINAL_DEP)
+	mkdir -p $(REPORTS_DIR)
+	$(call pnr_run,scripts/stall_path.tcl,$(BUILD_DIR)/stall_path.log) > $(REPORTS_DIR)/6_final_stall_path.rpt \
+	  || (tail -20 $(BUILD_DIR)/stall_path.log; exit 1)
+	grep -E '^(stall_path|FAIL)' $(REPORTS_DIR)/6_final_stall_path.rpt
+	! grep -q '^FAIL' $(REPORTS_DIR)/6_final_stall_path.rpt
+
+# SAME NETLIST
+# The derivative starts from the main line's synthesis: its own synthesis must give the main
+# line's netlist byte for byte, so that only the layout differs. A netlist with one gate renamed
+# must fail.
+MAIN_BUILD_DIR := build/$(DESIGN)
+same_netlist = a=$$(sha256sum < $(1) | cut -c1-64); b=$$(sha256sum < $(2) | cut -c1-64); \
+  if [ "$$a" = "$$b" ]; then echo "PASS same_netlist: $(1) and $(2), sha256 $$a"; \
+  else echo "FAIL same_netlist: $(1) sha256 $$a, $(2) sha256 $$b"; exit 1; fi
+.PHONY: check-same-netlist check-same-netlist-negative
+check-same-netlist: $(SYNTH_STAMP)
+	$(CHECK_MAKE) SLOT=wide BUILD_DIR=$(MAIN_BUILD_DIR) synth > /dev/null
+	@$(call same_netlist,$(NETLIST),$(MAIN_BUILD_DIR)/1_synth.v)
+
+check-same-netlist-negative: check-same-netlist
+	@mkdir -p $(CHECKS_DIR)
+	@sed '0,/ _[0-9]*_ (/s// _renamed_ (/' $(NETLIST) > $(CHECKS_DIR)/renamed_synth.v
+	@$(call expect_fail,$(call same_netlist,$(CHECKS_DIR)/renamed_synth.v,$(MAIN_BUILD_DIR)/1_synth.v),^FAIL same_netlist:)
+	@echo "PASS: every negative case was rejected"
 
 include tests/mutants.mk

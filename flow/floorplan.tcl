@@ -42,19 +42,9 @@ foreach layer {M8 M9} {
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 
 # BANKS
-# Each lane's banks stand in a row at the east end, lane 1 along the north edge and
-# lane 0 along the south edge. The pins lie on the west edge. Bank 0 faces the logic,
-# banks 1 and 2 face one channel, and bank 3 faces a channel along the east edge, so
-# banks 1 and 3 are mirrored. Over a bank only M6 runs east, so a bank whose pins face
-# away from the logic draws all its wires across itself.
+# The slot's file gives each bank its site and orientation.
 set bank_width [ord::dbu_to_microns [[[ord::get_db] findMaster $bank_master] getWidth]]
 set bank_height [ord::dbu_to_microns [[[ord::get_db] findMaster $bank_master] getHeight]]
-set bank3_x [expr {$die_width - $core_margin_x - $bank_channel - $bank_width}]
-set bank2_x [expr {$bank3_x - $bank_back_gap - $bank_width}]
-set bank1_x [expr {$bank2_x - $bank_channel - $bank_width}]
-set bank0_x [expr {$bank1_x - $bank_back_gap - $bank_width}]
-set lane_y(0) $bank_row_inset
-set lane_y(1) [expr {$die_height - $bank_row_inset - $bank_height}]
 
 set placed 0
 foreach inst [$block getInsts] {
@@ -63,8 +53,8 @@ foreach inst [$block getInsts] {
   if {![regexp {u_lane([01]).*u_bank([0-3])} $name -> lane bank]} {
     error "$name: no lane and bank in its name"
   }
-  set orientation [expr {$bank % 2 ? "MY" : "R0"}]
-  place_macro -macro_name $name -location [list [set bank${bank}_x] $lane_y($lane)] -orientation $orientation
+  lassign [bank_site $lane $bank $bank_width $bank_height] x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   incr placed
 }
 if {$placed != 8} {

@@ -1,15 +1,17 @@
 # METAL-ONLY ECO
 # The base is the final layout of the full-layer build, held to its recorded hash. A change is a
 # patch of connections on the base, judged by the sign-off's logic checks before routing and then
-# routed again on the signal layers in build/eco/NAME, e.g. make metal-eco ECO_NAME=rehearsal.
-# The base's folder and stamp are named outright, because the checks of the ECO layout run in a
-# sub-make whose build folder is the ECO folder.
-BASE_DIR := build/$(DESIGN)
+# routed again on the signal layers in the slot's ECO folder (build/eco/NAME for the main line),
+# e.g. make metal-eco ECO_NAME=rehearsal. Each slot has its own base, hash file, patches, ECO
+# folder and ECO sign-off configuration (flow/slots/SLOT.mk). The base's folder and stamp are
+# named outright, because the checks of the ECO layout run in a sub-make whose build folder is
+# the ECO folder.
+BASE_DIR := build/$(SLOT_BUILD)
 BASE_STAMP := $(BASE_DIR)/stamps/finish.$(FINISH_KEY)
 ECO_NAME ?= rehearsal
-ECO_PATCH ?= eco/$(ECO_NAME).patch
-ECO_DIR := build/eco/$(ECO_NAME)
-ECO_BASE_HASH := eco/base_layers.sha256
+ECO_PATCH ?= $(SLOT_ECO)/$(ECO_NAME).patch
+ECO_DIR := $(SLOT_ECO_BUILD)/$(ECO_NAME)
+ECO_BASE_HASH := $(SLOT_ECO)/base_layers.sha256
 ECO_ENV = ECO_BASE=$(BASE_DIR)/6_final.odb
 
 # The synthesis that the change is signed off against: the base's own, for a patch that keeps
@@ -42,7 +44,7 @@ eco-patched: $(BASE_STAMP)
 	$(call eco_stage,patch)
 
 eco-logic: eco-patched synth-change
-	signoff run signoff/projector_eco.toml --only logic -D eco=$(ECO_NAME) -D layout=6_patched \
+	signoff run $(SLOT_ECO_CONFIG) --only logic -D eco=$(ECO_NAME) -D layout=6_patched \
 	  --out $(ECO_DIR)/signoff_patched
 
 $(METAL_ECO_STAMP): $(BASE_STAMP)
@@ -122,6 +124,6 @@ eco-checks: eco-views
 .PHONY: eco-rehearsal
 eco-rehearsal: eco-views
 	status=0; \
-	signoff run signoff/projector_eco.toml -D eco=$(ECO_NAME) $(SIGNOFF_FLAGS) --out build/signoff/projector-eco || status=1; \
+	signoff run $(SLOT_ECO_CONFIG) -D eco=$(ECO_NAME) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME)-eco || status=1; \
 	$(CHECK_MAKE) -k eco-checks || status=1; \
 	exit $$status

@@ -11,6 +11,7 @@ proc port_names {patterns} {
 
 set die [[ord::get_db_block] getDieArea]
 set die_width [expr {[ord::dbu_to_microns [$die dx]]}]
-foreach {region patterns} [pin_regions $die_width] {
+set die_height [expr {[ord::dbu_to_microns [$die dy]]}]
+foreach {region patterns} [pin_regions $die_width $die_height] {
   set_io_pin_constraint -region $region -pin_names [port_names $patterns]
 }

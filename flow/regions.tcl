@@ -1,7 +1,7 @@
 # PLACEMENT REGIONS
-# The placer put the brick port's handshake and count registers at the south edge and the reset
-# synchronizer that gates two of its outputs near the southwest corner, 110 to 130 um from their
-# pins on the north edge.
+# In the wide slot the placer put the brick port's handshake and count registers at the south
+# edge and the reset synchronizer that gates two of its outputs near the southwest corner, 110
+# to 130 um from their pins on the north edge.
 proc hold_in_region {name patterns x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -24,11 +24,10 @@ proc hold_in_region {name patterns x1 y1 x2 y2} {
   puts [format "regions: %s holds %d instances in (%.1f %.1f) to (%.1f %.1f)" $name $count $x1 $y1 $x2 $y2]
 }
 
-# BRICK PORT CONTROL, MIDDLE OF THE NORTH EDGE
-# The global placer closes a region to every cell outside it, so only the registers and gates
-# that the handshake pins reach go in, and their logic stays free around them.
-set core_top [expr {$die_height - $core_margin_y}]
-set middle [expr {$die_width / 2.0}]
+# BRICK PORT CONTROL, BESIDE THE BRICK PINS
+# The slot's file places the region where the brick pins meet. The global placer closes a
+# region to every cell outside it, so only the registers and gates that the handshake pins
+# reach go in, and their logic stays free around them.
 set brick_control {
   u_brick_port.state* u_brick_port.beat* u_brick_port.in_flight* u_brick_port.buffer_*
   u_brick_port.read_valid* u_brick_port.read_last* u_brick_port.read_lane* u_brick_port.out_valid*
@@ -37,5 +36,5 @@ set brick_control {
   u_brick_port.brick_write\$* u_brick_port.brick_write\[* u_brick_port.u_out_gate.* u_brick_port.u_in_gate.*
   u_rst_sync.*
 }
-hold_in_region brick_control $brick_control [expr {$middle - $brick_control_span}] \
-  [expr {$core_top - $brick_control_depth}] [expr {$middle + $brick_control_span}] $core_top
+hold_in_region brick_control $brick_control {*}[brick_control_box]
+

@@ -223,21 +223,31 @@ def read_leakage(paths, cells):
 
 
 # SETTINGS
-def read_settings(path, names):
-    """The values of the named top-level settings of a Tcl settings file, as strings."""
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise NetlistError(str(error))
+def settings_files():
+    """The flow's settings and the settings of the slot that SLOT names (wide by default)."""
+    slot = os.environ.get("SLOT") or "wide"
+    return ["flow/settings.tcl", os.environ.get("SLOT_SETTINGS") or f"flow/slots/{slot}.tcl"]
+
+
+def read_settings(paths, names):
+    """The values of the named top-level settings of Tcl settings files, as strings; a later
+    file's value takes the place of an earlier one's."""
+    if isinstance(paths, str):
+        paths = [paths]
     values = {}
-    for line in lines:
-        match = SETTING.match(line)
-        if match and match.group(1) in names:
-            values[match.group(1)] = match.group(2).strip("{}").strip()
+    for path in paths:
+        try:
+            with open(path) as handle:
+                lines = handle.read().splitlines()
+        except OSError as error:
+            raise NetlistError(str(error))
+        for line in lines:
+            match = SETTING.match(line)
+            if match and match.group(1) in names:
+                values[match.group(1)] = match.group(2).strip("{}").strip()
     missing = [name for name in names if name not in values]
     if missing:
-        raise NetlistError(f"{path}: no setting {', '.join(missing)}")
+        raise NetlistError(f"{' and '.join(paths)}: no setting {', '.join(missing)}")
     return values
 
 

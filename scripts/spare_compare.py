@@ -8,7 +8,7 @@ import sys
 import def_layout
 import netlist
 
-SETTINGS = "flow/settings.tcl"
+SETTINGS = def_layout.settings_files()
 STANDARD_LEFS = "lef/asap7sc7p5t_28_*_1x_220121a.lef"
 SPARE = re.compile(r"^spare_(c(\d+)r(\d+))_([a-z0-9]+)_(\d+)$")
 CLOCK_PORT = "clk"

@@ -8,7 +8,7 @@ import def_layout
 import netlist
 from spare_compare import read_patch
 
-SETTINGS = "flow/settings.tcl"
+SETTINGS = def_layout.settings_files()
 STANDARD_LEFS = "lef/asap7sc7p5t_28_*_1x_220121a.lef"
 TT_LIBERTY = "lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_*.lib*"
 GRID_UM = 1.0
@@ -114,7 +114,7 @@ def main():
         netlist.fail(f"{args.layout}: no spare cells (instances spare_c<column>r<row>_*)")
     for spare in spares:
         if spare.master not in kind_of:
-            failures.append(f"{spare.name}: master {spare.master} is no spare kind of {SETTINGS}")
+            failures.append(f"{spare.name}: master {spare.master} is no spare kind of {' and '.join(SETTINGS)}")
         if spare.status == "UNPLACED":
             failures.append(f"{spare.name}: unplaced")
     spares = [c for c in spares if c.master in kind_of and c.status != "UNPLACED"]

@@ -1,0 +1,9 @@
+# TALL SLOT: the derivative, the main line's netlist laid out for the next chip's slot
+SLOT_BUILD := projector_tall
+SIGNOFF_CONFIG := signoff/projector_tall.toml
+SLOT_VIEWS := handoff/tall
+SLOT_ECO := eco/tall
+SLOT_ECO_BUILD := build/eco_tall
+SLOT_ECO_CONFIG := signoff/projector_tall_eco.toml
+SIGNOFF_NAME := projector-tall
+SLOT_CHECKS := check-same-netlist check-same-netlist-negative

@@ -1,0 +1,9 @@
+# WIDE SLOT: the main line
+SLOT_BUILD := projector
+SIGNOFF_CONFIG := signoff/projector.toml
+SLOT_VIEWS := handoff
+SLOT_ECO := eco
+SLOT_ECO_BUILD := build/eco
+SLOT_ECO_CONFIG := signoff/projector_eco.toml
+SIGNOFF_NAME := projector
+SLOT_CHECKS :=
