@@ -17,7 +17,6 @@ proc finish {} {
 # TARGETS
 set utilization_target 52.0
 set utilization_tolerance 2.0
-set aspect_target 1.25
 set aspect_tolerance 0.01
 set chain_count 16
 set chain_spread 2
@@ -28,6 +27,18 @@ if {$stage ni {floorplan placed final} || ![file exists $def_file]} {
   result arguments 0 "expected floorplan|placed|final and an existing DEF, got '$stage' and '$def_file'"
   finish
 }
+
+# SLOT
+# The die and pin targets of the slot come from the checks' own table, never from the flow.
+if {[catch {
+  source scripts/slot_targets.tcl
+  set target [slot_target]
+} message]} {
+  result slot 0 $message
+  finish
+}
+set target_slot [dict get $target slot]
+set aspect_target [dict get $target ratio]
 
 # FLOW SETTINGS
 if {[catch {source flow/settings.tcl} message]} {
@@ -68,6 +79,10 @@ set die_height [um [$die dy]]
 set aspect [expr {$die_width / $die_height}]
 result aspect [expr {abs($aspect / $aspect_target - 1.0) <= $aspect_tolerance}] \
   [format "%.3f x %.3f um, ratio %.4f" $die_width $die_height $aspect]
+set target_width [dict get $target width]
+set target_height [dict get $target height]
+result die_size [expr {abs([$die dx] - [least $target_width 0]) <= 1 && abs([$die dy] - [least $target_height 0]) <= 1}] \
+  [format "%.3f x %.3f um, slot %s %.3f x %.3f um" $die_width $die_height $target_slot $target_width $target_height]
 
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -180,8 +195,8 @@ foreach inst $macros {
 if {$stage eq "floorplan"} finish
 
 # PIN EDGES
-# Each port is held to its group's region from flow/settings.tcl, both ends included, as the
-# pin placer reads it. Positions are compared in database units at the centre of the pin.
+# Each port is held to its group's region in the slot's targets, both ends included, as the
+# pin placer reads a region. Positions are compared in database units at the centre of the pin.
 proc pin_place {bterm} {
   global die
   set box [$bterm getBBox]
@@ -203,7 +218,7 @@ proc span {region} {
   }
   return [list $edge {*}$bounds]
 }
-set regions [pin_regions $die_width]
+set regions [dict get $target regions]
 set unmatched {}
 set bad {}
 foreach bterm [$block getBTerms] {

@@ -25,8 +25,14 @@ check-toplevel: handoff
 	  status=$$?; test -s $(TOPLEVEL_DIR)/slack.txt && cat $(TOPLEVEL_DIR)/slack.txt; exit $$status
 
 # NEGATIVE CASES
-# A slow view without the setup arc of ray_tvalid, an abstract with ray_tdata[0] moved to M2, and
-# one with clk as a signal pin.
+# A slow view without the setup arc of ray_tvalid, an abstract with ray_tdata[0] moved to M2, one
+# with clk as a signal pin, and the other slot's committed abstract. Until the tall slot's views
+# are committed, the wide slot takes the tall build's abstract instead.
+OTHER_SLOT := $(filter-out $(SLOT),$(SLOTS))
+OTHER_SLOT_LEF_wide := handoff/$(DESIGN).lef
+OTHER_SLOT_LEF_tall := $(firstword $(wildcard handoff/tall/$(DESIGN).lef) build/projector_tall/handoff/$(DESIGN).lef)
+OTHER_SLOT_LEF := $(OTHER_SLOT_LEF_$(OTHER_SLOT))
+
 check-toplevel-negative: handoff
 	@mkdir -p $(TOPLEVEL_DIR)/negative
 	@python3 scripts/drop_arc.py $(HANDOFF_DIR)/$(DESIGN)_ss.lib ray_tvalid setup_rising \
@@ -38,6 +44,9 @@ check-toplevel-negative: handoff
 	@awk '/^  PIN clk$$/ {pin = 1} pin {sub(/USE CLOCK/, "USE SIGNAL")} /^  END clk$$/ {pin = 0} {print}' \
 	  $(HANDOFF_DIR)/$(DESIGN).lef > $(TOPLEVEL_DIR)/negative/$(DESIGN).lef
 	@$(call toplevel_reject,$(TOPLEVEL_DIR)/negative/$(DESIGN).lef,$(HANDOFF_DIR)/$(DESIGN)_ss.lib,^FAIL: clk: USE SIGNAL)
+	@test -s $(OTHER_SLOT_LEF) || { echo "FAIL: no abstract of the $(OTHER_SLOT) slot at $(OTHER_SLOT_LEF)"; exit 1; }
+	@echo "$(OTHER_SLOT) slot's abstract: $(OTHER_SLOT_LEF)"
+	@$(call toplevel_reject,$(OTHER_SLOT_LEF),$(HANDOFF_DIR)/$(DESIGN)_ss.lib,^FAIL: projector: .* where slot $(SLOT) is )
 	@echo "PASS: every negative case was rejected"
 
 # VIEW BOUNDS

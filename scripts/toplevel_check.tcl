@@ -36,7 +36,7 @@ if {![info exists ::env($reference_variable)]} {
 set reference_path $::env($reference_variable)
 set lef $::env(TOPLEVEL_LEF)
 set out_dir $::env(TOPLEVEL_DIR)
-foreach path [list $lef $::env(TOPLEVEL_NETLIST) $view $reference_path sdc/clocks.sdc sdc/ports.sdc flow/settings.tcl flow/pins.tcl] {
+foreach path [list $lef $::env(TOPLEVEL_NETLIST) $view $reference_path sdc/clocks.sdc sdc/ports.sdc flow/settings.tcl scripts/slot_targets.tcl] {
   if {![file isfile $path] || [file size $path] == 0} {
     stop "$path is missing or empty"
   }
@@ -45,6 +45,11 @@ file mkdir $out_dir
 file delete $out_dir/$corner.result $out_dir/slack.txt
 
 source scripts/toplevel_common.tcl
+source scripts/slot_targets.tcl
+if {[catch {set target [slot_target]} message]} {
+  stop $message
+}
+set target_slot [dict get $target slot]
 
 # VIEWS
 # The pins' USE is taken before the Liberty view is read, which marks its clock pins as clocks.
@@ -58,6 +63,17 @@ if {[catch {
 set master [[ord::get_db] findMaster projector]
 if {$master eq "" || $master eq "NULL"} {
   stop "$lef has no macro projector"
+}
+
+# SIZE
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set width [$master getWidth]
+set height [$master getHeight]
+set target_width [dict get $target width]
+set target_height [dict get $target height]
+if {$width != round($target_width * $dbu) || $height != round($target_height * $dbu)} {
+  fail [format "projector: %.3f x %.3f um in [file tail $lef], where slot %s is %.3f x %.3f um" \
+    [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] $target_slot $target_width $target_height]
 }
 set lef_use {}
 foreach mterm [$master getMTerms] {
@@ -147,30 +163,22 @@ if {$corner eq "ss"} {
     }
   }
 
-  # The floorplan's pin regions are collected by running flow/pins.tcl on the wrapper, whose
-  # ports carry the block's pin names, with a die of the block's size.
+  # Each pin against its group's region in the slot's targets. The pin layers are the flow's.
   source flow/settings.tcl
-  set block [ord::get_db_block]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  $block setDieArea [odb::new_Rect 0 0 $width $height]
-  set regions {}
-  proc set_io_pin_constraint {args} {
-    global regions
-    lappend regions [dict get $args -region] [dict get $args -pin_names]
-  }
-  source flow/pins.tcl
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set regions [dict get $target regions]
   dict for {name mterm} $pins {
     set region ""
-    foreach {candidate names} $regions {
-      if {$name in $names} {
-        set region $candidate
-        break
+    foreach {candidate patterns} $regions {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set region $candidate
+          break
+        }
       }
+      if {$region ne ""} break
     }
     if {![regexp {^(left|right|top|bottom):(.*)$} $region -> side span]} {
-      fail "$name: no pin region in flow/pins.tcl"
+      fail "$name: no pin region in the targets of slot $target_slot"
       continue
     }
     set layer [expr {$side in {left right} ? $pin_layer_horizontal : $pin_layer_vertical}]
@@ -210,7 +218,7 @@ if {$corner eq "ss"} {
       fail "$name: no shape in the LEF"
     }
   }
-  puts "toplevel: [dict size $pins] pins of the LEF checked against the netlist and the regions of flow/pins.tcl"
+  puts "toplevel: [dict size $pins] pins of the LEF checked against the netlist and the pin regions of slot $target_slot"
 
   # A top-level clock tree and the router's clock rules key on USE CLOCK.
   set clocks_sdc [open sdc/clocks.sdc]
