@@ -53,10 +53,9 @@ foreach buffer $trunk_cells {
 # The tree is built from the port through the trunk, which it keeps, and balances the branches
 # behind clock gates against the rest. The banks' read and write clocks come from their own
 # clock gates, which are sinks of the register tree, so the banks need no tree of their own.
+# The slot's file gives the leaf clusters' size and diameter.
 set tree_root_cell BUFx16f_ASAP7_75t_L
 set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set sink_cluster_size 24
-set sink_cluster_diameter 40
 set tree_max_skew 40.0            ;# half the skew limit, the rest kept for routing
 clock_tree_synthesis -root_buf $tree_root_cell -buf_list $tree_cells \
   -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \

@@ -56,6 +56,14 @@ proc pin_regions {die_width die_height} {
     left:[expr {0.55 * $die_height}]-$die_height {scan_*}]
 }
 
+# CLOCK TREE
+# With the wide slot's leaf clusters (24 registers within 40 um), 287 ends of functional hold
+# chains sat on branches that share only the trunk, and the layout needed 958 functional hold
+# cells. Larger clusters put more of the registers that talk to each other on one branch (run
+# record Hold cells in release 1.6).
+set sink_cluster_size 32          ;# registers on one leaf buffer
+set sink_cluster_diameter 50      ;# um
+
 # POWER GRID OFFSETS
 set strap_m6_offset 1.500         ;# clear of the banks' north and south edges
 set mesh_m8_offset 3.000          ;# clear of the banks' north and south edges

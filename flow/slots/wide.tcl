@@ -54,6 +54,10 @@ proc pin_regions {die_width die_height} {
     bottom:[expr {0.55 * $die_width}]-$die_width {scan_*}]
 }
 
+# CLOCK TREE
+set sink_cluster_size 24          ;# registers on one leaf buffer
+set sink_cluster_diameter 40      ;# um
+
 # POWER GRID OFFSETS
 set strap_m6_offset 1.500         ;# clear of the banks' north and south edges
 set mesh_m8_offset 3.000          ;# clear of the banks' north and south edges
