@@ -247,7 +247,7 @@ SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 RUN_NAME ?=
 .PHONY: signoff-paths
 signoff-paths:
-	python3 scripts/signoff_paths.py $(SIGNOFF_OUT) runs/signoff_paths.rst "$(RUN_NAME)"
+	python3 scripts/signoff_paths.py $(SIGNOFF_OUT) $(SLOT_PATHS) "$(RUN_NAME)"
 
 # WORKLOAD POWER BY GROUP
 # From the per-instance table of the last sign-off run, at the clock period of the grade.
@@ -270,7 +270,7 @@ SIGNOFF_CHECKS := own-checks check-clock-tree check-floorplan check-floorplan-ne
   check-view-bounds check-view-bounds-negative check-spares check-spares-negative \
   check-spare-shift check-spare-shift-negative headroom-probe headroom-wide \
   equiv-final check-equiv-final-negative check-metal-eco-negative check-eco-base-negative \
-  check-hold-cells check-hold-cells-negative stall-path $(SLOT_CHECKS)
+  check-hold-cells check-hold-cells-negative stall-path brick-path $(SLOT_CHECKS)
 .PHONY: signoff signoff-slot
 signoff-slot: gds handoff layout-picture
 	status=0; \
@@ -294,6 +294,15 @@ stall-path: $(FINAL_DEP)
 	  || (tail -20 $(BUILD_DIR)/stall_path.log; exit 1)
 	grep -E '^(stall_path|FAIL)' $(REPORTS_DIR)/6_final_stall_path.rpt
 	! grep -q '^FAIL' $(REPORTS_DIR)/6_final_stall_path.rpt
+
+# BRICK PORT PATH
+# The unload's ready input into the brick port's buffer count at the slow corner. A report.
+.PHONY: brick-path
+brick-path: $(FINAL_DEP)
+	mkdir -p $(REPORTS_DIR)
+	$(call pnr_run,scripts/brick_path.tcl,$(BUILD_DIR)/brick_path.log) > $(REPORTS_DIR)/6_final_brick_path.rpt \
+	  || (tail -20 $(BUILD_DIR)/brick_path.log; exit 1)
+	grep -E '^(brick_path|FAIL)' $(REPORTS_DIR)/6_final_brick_path.rpt
 
 # SAME NETLIST
 # The derivative starts from the main line's synthesis: its own synthesis must give the main

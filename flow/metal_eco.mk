@@ -65,7 +65,9 @@ tap_slack = TAP_DB=$(1)/6_final.odb TAP_SPEF=$(1)/6_final.spef TAP_PATCH=$(ECO_P
   | grep -E '^(tap slack|FAIL)'
 
 # NEGATIVE CASES
-# The stage stops after its checks of the patch, so each case takes seconds.
+# The stage stops after its checks of the patch, so each case takes seconds. The cases that name
+# cells of one layout (hold buffers, spare groups) are the slot's own, in SLOT_ECO_CASES, and the
+# others are shared.
 # $(call eco_refuse,PATCH,PATTERN): the stage must refuse PATCH with a message that matches PATTERN
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 eco_refuse = out=$$(ECO_CHECK_ONLY=1 $(ECO_ENV) ECO_PATCH=$(1) ECO_DIR=$(ECO_CHECKS_DIR) \
@@ -87,8 +89,8 @@ check-metal-eco-negative: $(BASE_STAMP)
 	@$(call eco_refuse,tests/cases/eco_scan.patch,eco: refused: line 2: scan_en is a scan net)
 	@$(call eco_refuse,tests/cases/eco_supply.patch,eco: refused: line 2: VSS is a supply net)
 	@$(call eco_refuse,tests/cases/eco_unknown.patch,eco: refused: line 2: unknown pin Z on spare_c0r0_bufx4_0)
-	@$(call eco_refuse,tests/cases/eco_scan_link.patch,eco: refused: line 2: hold7370/A carries the scan link to)
-	@$(call eco_accept,tests/cases/eco_scan_load.patch)
+	@$(call eco_refuse,$(SLOT_ECO_CASES)/eco_scan_link.patch,eco: refused: line 2: hold[0-9]*/A carries the scan link to u_ray_input.g_queue)
+	@$(call eco_accept,$(SLOT_ECO_CASES)/eco_scan_load.patch)
 	@$(call eco_accept,$(ECO_PATCH))
 	@echo "PASS: every negative case was refused"
 

@@ -5,5 +5,7 @@ SLOT_VIEWS := handoff/tall
 SLOT_ECO := eco/tall
 SLOT_ECO_BUILD := build/eco_tall
 SLOT_ECO_CONFIG := signoff/projector_tall_eco.toml
+SLOT_ECO_CASES := tests/cases/tall
 SIGNOFF_NAME := projector-tall
 SLOT_CHECKS := check-same-netlist check-same-netlist-negative
+SLOT_PATHS := runs/signoff_paths_tall.rst

@@ -5,5 +5,7 @@ SLOT_VIEWS := handoff
 SLOT_ECO := eco
 SLOT_ECO_BUILD := build/eco
 SLOT_ECO_CONFIG := signoff/projector_eco.toml
+SLOT_ECO_CASES := tests/cases
 SIGNOFF_NAME := projector
 SLOT_CHECKS :=
+SLOT_PATHS := runs/signoff_paths.rst
