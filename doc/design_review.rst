@@ -30,7 +30,13 @@ notes, and ran no flow. Findings G1 to G5 come from the review of the first
 definition of the next full-layer spin (1.5), which read it against the
 requirements, the plan, the records of releases 1.3 and 1.4, the floorplan
 check, the spare and equivalence scripts and the sign-off tool's notes, and
-ran no flow. That definition also shrank the outline by 10%.
+ran no flow. That definition also shrank the outline by 10%. Findings H1 to
+H5 come from the review of the first definition of the derivative for a tall
+slot (1.6), which read it against the requirements, the plan, the records of
+release 1.5, the flow's settings, region, pin and spare scripts, the
+floorplan and top-level checks, the ECO make file, the RTL of the context
+and queue units, the macro and technology LEFs and the sign-off tool's
+notes, and ran no flow.
 
 .. list-table::
    :header-rows: 1
@@ -517,3 +523,65 @@ ran no flow. That definition also shrank the outline by 10%.
        hold margins unchanged. A miss is a pending row with its figure and
        cause.
      - the hold cell report by class in the run record Release 1.5
+   * - H1
+     - The wide slot's spare grid (6 columns by 4 rows) on the tall core
+       (about 114.4 by 143.9 um) leaves a point of the south edge near
+       (94, 2.2) 32.4 um from every kind. A 4 by 6 grid meets the bound but
+       has no column 4, so the main line's rehearsal patch is refused. The
+       ECO make file keyed its base to the main line's folder, so the base
+       hash negative case on a derivative would hash the main line's DEF.
+     - high
+     - The spare grid is a setting of the slot (4 by 6 on the tall slot,
+       derived in the plan). The derivative has its own base folder, hash
+       file, rehearsal patch on its own spares, ECO folder, ECO sign-off
+       configuration and record rows.
+     - ``make SLOT=tall check-spares`` and its negative; ``make SLOT=tall
+       check-eco-base-negative`` on the derivative's base; the derivative's
+       rehearsal sign-off with ``[frozen]`` (run record Metal-only ECO
+       rehearsal)
+   * - H2
+     - The brick port's control region was placed from half the die width
+       and the core top, so on the tall die it would stand at the north
+       edge, 49 to 190 um from the brick pins on the east edge, and that
+       region carries the main line's worst path (``brick_out_tready`` to
+       the buffer count, +18.8 ps).
+     - medium
+     - Placement regions are settings of the slot: the tall slot's region
+       stands at the east edge on the centre line, beside the brick pins.
+       The main line's region and final DEF stay unchanged.
+     - the brick port path on the derivative against +18.8 ps (run record
+       Release 1.6); the main line's final DEF hash
+   * - H3
+     - ``desc_take`` is combinational from the stall in the contexts into
+       the queue pointers. With the queues at the south edge, lane 1's
+       contexts in the north would send a take that depends on the stall
+       60 to 90 um away, and the netlist must stay the main line's.
+     - medium
+     - The plan names the crossing and its budget (an ordinary stage's
+       700 ps); the stall-path report times each lane's queue endpoints on
+       both slots. A miss would be a pending row with its figure and cause.
+     - ``make SLOT=tall stall-path`` (run record Release 1.6)
+   * - H4
+     - The floorplan and top-level checks took the pin regions from the
+       settings that the pin placer reads, and the ratio target was fixed
+       at 1.25, so on the derivative they would compare a layout with the
+       list that made it, and a tall layout against the wide regions fails
+       whatever it is.
+     - medium
+     - Each slot's targets (ratio, size, edges and spans) are written into
+       the checks (``scripts/slot_targets.tcl``). On the derivative's
+       layout a ``cfg_wdata`` pin moved into the scan span, a brick pin
+       moved to the south edge and a tall settings file at 1.25 to 1 are
+       rejected, and CI runs the derivative's floorplan and its check.
+     - ``make SLOT=tall check-floorplan-negative``; ``make ci-flow-tall``
+   * - H5
+     - Both hand-offs declare cell ``projector``, one 148.176 by 118.530 um
+       and one 118.530 by 148.230 um with pins on other edges, so a top
+       level reading one folder keeps one of them silently.
+     - low
+     - The derivative's views sit in ``handoff/tall/``; the integration
+       notes give its size and sign-off report path; the top-level check
+       asserts the slot's size.
+     - ``make SLOT=tall check-toplevel-negative`` (the main line's LEF
+       rejected) and ``make check-toplevel-negative`` (the tall LEF
+       rejected)

@@ -63,6 +63,67 @@ outline, and a top level that used the 1.4 views sees these changes:
      - 51.77 ps, 44.39 ps
      - 38.80 ps, 32.51 ps
 
+Tall slot (release 1.6)
+-----------------------
+
+Release 1.6 is the same netlist laid out for the tall slot of the next
+accelerator floorplan, where the DMA sits beside the east edge, the ray
+generator below the south edge and the clock spine at the southwest corner.
+A top level takes one slot's views only: both describe cell ``projector``,
+of different sizes and with pins on other edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Wide slot (main line, 1.5)
+     - Tall slot (1.6)
+   * - outline
+     - 148.176 by 118.530 um
+     - 118.530 by 148.230 um
+   * - views
+     - ``handoff/``
+     - ``handoff/tall/``
+   * - sign-off report
+     - ``build/signoff/projector/report.json``
+     - ``build/signoff/projector-tall/report.json``
+   * - ``clk``
+     - south edge, within 8.052 um of the southwest corner
+     - the same
+   * - ``ray_*``, ``sum_*`` (375 ps)
+     - west edge
+     - south edge, 8.052 to 59.265 um from the west
+   * - ``brick_in_*``, ``brick_out_*`` (470 ps)
+     - north edge, western and eastern halves
+     - east edge, 37.058 to 74.115 um and 74.115 to 111.173 um from the
+       south
+   * - ``cfg_*`` (1.8 ns on ``cfg_clk``)
+     - south edge, 16.0 to 66.7 um from the west
+     - west edge, 0 to 66.704 um from the south
+   * - ``rst_n``, ``cfg_rst_n``
+     - south edge, 8.052 to 16.0 um
+     - west edge, 66.704 to 81.527 um
+   * - ``scan_*``
+     - south edge, eastern part
+     - west edge, 81.527 to 148.230 um
+   * - ``clk`` reference arrival, late and early, SS
+     - 264.67 ps, 224.10 ps
+     - 269.96 ps, 227.61 ps
+   * - ``clk`` reference arrival, late and early, FF
+     - 161.06 ps, 137.54 ps
+     - 165.14 ps, 140.71 ps
+   * - ``cfg_clk`` reference arrival, late and early, SS
+     - 63.12 ps, 52.02 ps
+     - 65.29 ps, 53.86 ps
+
+Pin layers, the supply pins on M9, the power grid's layers and pitches, the
+modes and the port budgets are those of the main line. The top-level check
+(``make SLOT=tall check-toplevel``) reads the tall views at 833 ps and 4 ns
+and asserts the tall slot's size; given the main line's LEF it fails. The
+port slacks on the tall views are in the run record Release 1.6. The
+arrivals above are those of the committed views of each slot.
+
 Hand-off
 --------
 

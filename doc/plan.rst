@@ -1020,6 +1020,185 @@ left open:
 
 Release 1.4 stays buildable from its commit, with its base from 1.3.
 
+Derivative for a tall slot (release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next accelerator floorplan places the engines in tall slots, with the
+DMA beside each slot's east edge, the ray generator below its south edge and
+the clock spine at its southwest corner. Release 1.6 lays the netlist of
+release 1.5 out for that slot. The function, the RTL and the synthesized
+netlist are those of 1.5 (``make check-same-netlist`` compares the
+derivative's own synthesis with the main line's, byte for byte), and the
+main line keeps its outline, settings and final layout.
+
+The flow takes the slot as a variant (``make SLOT=tall``). Every setting
+that follows the slot sits in the slot's file (``flow/slots/wide.tcl`` and
+``flow/slots/tall.tcl``): outline, bank sites, the brick port's placement
+region, pin regions, grid offsets and the spare grid. Each slot builds in
+its own folder and has its own views, ECO base and sign-off configuration
+(``flow/slots/SLOT.mk``). The floorplan and top-level checks hold each
+slot to targets written into the checks (``scripts/slot_targets.tcl``),
+never to the settings that the pin placer reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Quantity
+     - Wide slot (main line)
+     - Tall slot (derivative)
+   * - die
+     - 148.176 by 118.530 um (2,744 sites by 439 rows), 17,563 um2
+     - 118.530 by 148.230 um (2,195 sites by 549 rows), 17,570 um2
+   * - width over height
+     - 1.2501
+     - 0.7996
+   * - core
+     - 144.072 by 114.210 um, 16,454 um2
+     - 114.426 by 143.910 um, 16,467 um2
+   * - cells and banks at the floorplan
+     - 52.45% of the core
+     - 52.41% of the core
+
+The tall die keeps the wide slot's area to the row: 2,195 sites give the
+wide slot's height as a width, and 549 rows of 0.270 um give 148.230 um,
+the nearest row count to 1.25 times the width. Its area stays under the
+goal of 17,600 um2, and the core margins (38 sites, 8 rows) are those of
+the wide slot.
+
+Pins and banks
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Ports
+     - Edge
+     - Span (um from the southwest corner)
+   * - ``clk``
+     - south
+     - 0 to 8.052
+   * - ``ray_*``, ``sum_*``
+     - south
+     - 8.052 to 59.265 (western half)
+   * - ``brick_in_*``
+     - east
+     - 37.058 to 74.115
+   * - ``brick_out_*``
+     - east
+     - 74.115 to 111.173
+   * - ``cfg_*`` but ``cfg_rst_n``
+     - west
+     - 0 to 66.704
+   * - ``rst_n``, ``cfg_rst_n``
+     - west
+     - 66.704 to 81.527
+   * - ``scan_*``
+     - west
+     - 81.527 to 148.230
+
+The checks hold the descriptors and sums to the south edge east of the
+clock corner, the brick loads to the southern half of the east edge and the
+unloads to its northern half; the pin regions above lie inside those.
+
+The banks keep their orientation, since a macro is not turned against the
+routing directions. Each lane's four banks stand in a row of 73.4 um at the
+east end of its outer edge, with the wide slot's pairing, channels and
+insets: lane 0 along the south edge (y 10.03 um), lane 1 along the north
+edge (y 104.60 um), banks 1 and 3 mirrored, and a 12 um channel between
+bank 3 and the east edge. A taller arrangement does not fit: two rows of
+two banks take 81 um above the inset, more than the 74 um half height.
+
+Placement
+^^^^^^^^^
+
+The first floorplan put lane 0 in the southern half and lane 1 in the
+northern half, with the stall logic on the centre line and the ray input
+queues and the sum FIFO between the south edge and the centre line. The
+placer did not keep it. With the descriptor and sum pins along the whole
+south edge, it put lane 1's contexts beside the queues in the south and
+pushed lane 0's multipliers into the north, 60 to 100 um from their banks;
+the worst setup path after placement was -205 ps, through a carry chain of
+lane 0 bank 3's multiplier spread over 27 um between adjacent cells. The
+queues (2,564 registers), the sum FIFO (520) and the brick port (1,170)
+are as large as a lane, so the southern half cannot hold them and lane 0
+together.
+
+We tried to hold the lanes to their halves and measured each try at
+placement (half-perimeter wire after legalization, worst setup slack):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Tall floorplan
+     - Wire (mm)
+     - Setup (ps)
+   * - south edge whole, brick pins over the halves of the east edge
+     - 462 to 508
+     - -205 to -38
+   * - lane registers held to their halves
+     - placement stops: the other cells need 101.9% of the rows left
+     - not reached
+   * - lane registers held for the first placement only
+     - 474 to 508
+     - -7 to +42
+   * - descriptors and sums on the western half, brick pins beside the centre
+     - 451
+     - +44
+   * - wide slot, for comparison
+     - 434
+     - +43
+
+A region closes its rows to every other cell, the tree's and the repairs'
+buffers among them, so regions that hold a lane's 3,234 registers leave no
+room for the lane's own logic or its clock tree. The derivative therefore
+has no lane region. It takes the last floorplan of the table: the
+descriptor and sum pins on the western half of the south edge, beside the
+clock corner, so that the queues and the FIFO take the southwest and leave
+the southeast to lane 0's banks, and the brick pins on the two quarters of
+the east edge beside the centre line, where the brick port's control
+region stands (20 um along the centre line at the east edge, 20 rows). The
+placer still mixes the lanes' contexts and multipliers over the western
+part of the die, as it does in the wide slot; timing, wire and routing,
+not the picture, decide.
+
+Descriptor take
+^^^^^^^^^^^^^^^
+
+A context takes a queued descriptor in the cycle of the stall decision
+(``desc_take`` from the stall into the queue's count and read pointer), and
+the netlist is the main line's, so no register is added for the tall
+slot's distances. The crossing has an ordinary stage's budget: about 700 ps
+of logic and wire at the slow corner, like the other paths from the A0
+registers. ``make stall-path`` times each lane's queue endpoints on the
+final layout; the figures of both slots are in the run record Release 1.6.
+A miss would stay in as a pending row with its figure and cause.
+
+Power grid, clock and spares
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grid keeps the main line's layers, widths and pitches (M1 and M2 rails,
+M5 to M7 straps, the M8 and M9 mesh with the pins on M9, the banks' own
+straps). The M6 and M8 offsets stay at 1.5 and 3 um from the core: with
+the tall slot's bank rows (y 10.032 to 43.632 and 104.640 to 138.240 um)
+the nearest M6 strap edge stays 0.34 um and the nearest M8 strap edge
+0.28 um clear of a bank's north or south edge (both at the top of lane 1's
+row), so no strap crosses an edge. The sign-off's drc, grid and ir checks judge the
+result (run record Release 1.6).
+
+The clock enters at the southwest corner, on the south edge, and the trunk
+of three BUFx16f reaches the die centre (59.3, 74.1 um) as in the wide
+slot. The balanced tree below it feeds both lanes and the banks' gates.
+
+The spare kinds and counts are those of 1.5. With the wide slot's grid of
+6 columns by 4 rows, a point of the tall core's south edge (about 94, 2.2
+um) is 32.4 um from every kind. The tall grid has 4 columns by 6 rows, at
+pitches of 28.6 and 24.0 um, so the groups stand 14.3 um from the core's
+east and west edges and 12.0 um from its south and north edges. The worst
+point is 28.7 um from a spare of its kind (``make check-spares``).
+
 Power grid
 ----------
 

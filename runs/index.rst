@@ -347,3 +347,35 @@ records beside this file give the cause and the fix.
      - 0 at the first route, 0 after the repair, probe 0 (1 at + 0.10)
      - 0 router, 0 deck
      - 17,563 um2, 63.1%
+   * - tall slot, first floorplans: pins over the whole south edge, lane
+       registers held to their halves or to seed regions, pins beside the
+       clock corner (plan, section Derivative for a tall slot)
+     - placement, flow timing; one try stopped at placement (regions over
+       full)
+     - -205 to +44 (placement)
+     - not read
+     - not read
+     - not run
+     - not run
+     - 17,570 um2
+   * - tall slot, leaf clusters of the tree and the route stage's hold
+       repair (Hold cells in release 1.6)
+     - finish, flow timing; judged by functional hold cells and the
+       headroom probe
+     - +15.0 to +32.7
+     - 0
+     - +5.6 to +8.8
+     - 0 after the repair; one try 1 at the first route, two 1 and 5 in the
+       probe
+     - not run
+     - 17,570 um2
+   * - release 1.6 derivative, tall slot, leaf clusters of 32 within 50 um
+       (Release 1.6)
+     - sign-off, open only the two tool rows for the unused spare flops;
+       760 functional hold cells
+     - +30.6 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0 at the first route, 0 after the repair, probe 0 (0 at + 0.10)
+     - 0 router, 0 deck
+     - 17,570 um2, 63.4%
