@@ -1191,6 +1191,11 @@ result (run record Release 1.6).
 The clock enters at the southwest corner, on the south edge, and the trunk
 of three BUFx16f reaches the die centre (59.3, 74.1 um) as in the wide
 slot. The balanced tree below it feeds both lanes and the banks' gates.
+Its leaf clusters hold 32 registers within 50 um, against 24 within 40 um
+in the wide slot: with the wide slot's clusters more of the registers that
+talk to each other sat on branches that share only the trunk, and the
+functional hold cells rose to 958, over the bound of 764 (run record Hold
+cells in release 1.6).
 
 The spare kinds and counts are those of 1.5. With the wide slot's grid of
 6 columns by 4 rows, a point of the tall core's south edge (about 94, 2.2

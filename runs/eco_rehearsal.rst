@@ -241,3 +241,130 @@ refusal cases of ``make check-metal-eco-negative`` name cells and nets of
 the 1.5 base (``tests/cases/eco_*.patch``), and ``make signoff`` runs them
 with the base hash negative. Release 1.4's saturation patch is not applied
 to this base; it belongs to its own commit and its 1.3 base.
+
+Rehearsal on the tall slot
+--------------------------
+
+The tall slot lays out the main line's netlist for the next accelerator's
+floorplan, in a 118.530 by 148.230 um outline with the spares on a grid of
+4 columns by 6 rows. Its own final layout is the base
+(``eco/tall/base_layers.sha256``, sha256 83d33a47...), and the rehearsal
+makes the same four kinds of change on it with ``eco/tall/rehearsal.patch``.
+The registers keep their names, but the hold cells and port buffers are the
+tall layout's own, so the loads on the two ports were traced on it. Each
+spare is taken from the group nearest the cells it touches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Region
+     - Load (net)
+     - Spare
+   * - below lane 1 bank 2, pipe register
+     - ``u_lane1.u_bank2.m2_voxel[10]`` D (``_41290_``)
+     - ``spare_c2r3_bufx4_0``
+   * - lane 0 datapath, multiplier row
+     - ``u_lane0.u_bank3.u_mul.sum_row[0]`` D (``_18575_``)
+     - ``spare_c2r4_invx2_0`` and ``_1`` in series
+   * - south port, ray data
+     - ``_70208_`` B2 (``net173``, after the port cell of ``ray_tdata[101]``)
+     - ``spare_c0r1_bufx4_0``
+   * - east port, brick input valid
+     - ``_71447_`` B (``net130``, after the port cell of ``brick_in_tvalid``)
+     - ``spare_c3r2_bufx4_0``
+
+``make SLOT=tall eco-rehearsal SIGNOFF_FLAGS=--record`` ran in the work
+tree at commit 09aa7de, with the tall slot's ECO files and configurations
+that commit 1afc973 then added, on the tall layout built there, and took 32
+minutes. It checked the base hash, ran the sign-off's logic checks on the
+patched netlist (``size``, ``structure``, ``crossings``, ``frozen`` and
+``rtl`` passed, ``equiv`` open on 15 unused spare flops only), routed the
+patch, wrote the views and the picture of the ECO layout, signed it off
+with ``signoff/projector_tall_eco.toml`` and ran the project's layout checks
+on it. From the stage's route log::
+
+    eco: patch eco/tall/rehearsal.patch accepted, 28 changes on 13 nets
+    eco: 13 nets routed again
+    eco: global route without overflow
+    eco: detailed route left 0 violations
+    eco: 99247 instances and 860 shapes on V7 to M9 unchanged
+    eco: wires changed on 13 patch nets, 0 clock nets and 0 other signal nets
+
+The sign-off gave SIGNOFF OPEN, 27 checks passed, with ``equiv`` (15 unused
+spare flops undecided) and ``constrained`` (15 scan inputs after spare
+flops) open under the two ``tool:`` rows of ``signoff/pending``. ``frozen``
+passed 10 of 10 items: no change to the base layers (no cell added,
+removed, resized or moved), the clock tree, the pins, their order, the
+outline, the ports or V7 to M9. ``runs/signoff.csv`` holds the rehearsal's
+figures under ``projector-tall-eco`` from this run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Tall base (work-tree sign-off of 09aa7de)
+     - Rehearsal
+   * - worst setup (SS) and hold (FF, SS), sign-off
+     - +30.6 ps; +7.4 ps, +22.5 ps
+     - +31.1 ps; +7.4 ps, +22.5 ps
+   * - workload power
+     - 84.59 mW
+     - 84.59 mW
+   * - clock insertion and skew at SS, the project's check
+     - 296.4 ps, 36.4 ps
+     - 296.6 ps, 36.6 ps
+   * - final floorplan check (chains, pins, layers)
+     - 47 passed
+     - 47 passed
+   * - headroom probe at the flow's adjustments + 0.05
+     - 0 tracks
+     - 0 tracks
+
+The worst setup path is the same in both runs, from ``brick_out_tready`` to
+``u_brick_port.buffer_count[2]``; we did not trace its 0.5 ps. The slack of
+the four tapped nets before and after (``tap_slack_*.rpt``, picoseconds):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Net
+     - Setup SS
+     - Hold FF
+   * - ``_41290_``
+     - 621.7 to 549.2
+     - 42.4 to 75.9
+   * - ``_18575_``
+     - 573.3 to 529.8
+     - 47.4 to 66.7
+   * - ``net173``
+     - 224.9 to 184.8
+     - 22.2 to 26.1
+   * - ``net130``
+     - 112.1 to 47.5
+     - 33.1 to 42.4
+
+The moved load of ``net130``, ``_71447_`` B, keeps 47.5 ps of setup slack,
+the least of the four.
+
+The project's checks on the ECO folder all passed: the clock tree, the final
+floorplan, the top-level ports (562 timed at SS and FF), the view bounds
+(272 arcs), the spares against the base with the patch's connections, the
+spare flops in shift mode (48 clocked, 15 scan inputs after them timed) and
+the headroom probe. With ``spare_c0r1_bufx4_0`` taken, the spares that are
+left miss the 32 um bound for the 4x buffer at the west edge, 37.66 um from
+(2.1, 38.2); the spare check reports this on an ECO layout and does not
+fail it.
+
+The refusal cases are chosen by slot. The scan-link and scan-load cases
+name a hold cell on a ray queue link and a spare group, which belong to one
+layout, so the tall slot has its own in ``tests/cases/tall`` (``hold7745``,
+group c1r3), and the others are shared. ``make SLOT=tall
+check-metal-eco-negative check-eco-base-negative`` refused all eight cases
+with the expected messages, accepted the scan-load case and the rehearsal
+patch, and rejected the tall base with ``spare_c2r1_invx2_0`` moved by a
+site. The scan-link message is matched as any hold cell on a ray queue
+link; ``make check-metal-eco-negative`` on the 1.5 base still names
+``hold7370``.

@@ -33,3 +33,37 @@ projector-eco,setup_slack_ns,0.017306
 projector-eco,synth_cells,39057
 projector-eco,timed_endpoints,59267
 projector-eco,wire_length_um,518904
+projector-tall,bench_backprojection_steps_per_cycle,1.979
+projector-tall,bench_cycles,12969
+projector-tall,bench_forward_steps_per_cycle,1.994
+projector-tall,bench_slanted_forward_steps_per_cycle,1.855
+projector-tall,cell_area_um2,8112.01
+projector-tall,core_area_um2,16467
+projector-tall,die_area_um2,17569.7
+projector-tall,excepted_endpoints,456
+projector-tall,exceptions,7
+projector-tall,hold_slack_ns,0.007386
+projector-tall,max_delays_ns,10.833
+projector-tall,period_ns,0.833
+projector-tall,power_mw,84.5878
+projector-tall,setup_slack_ns,0.030567
+projector-tall,synth_cells,39057
+projector-tall,timed_endpoints,59275
+projector-tall,wire_length_um,518387
+projector-tall-eco,bench_backprojection_steps_per_cycle,1.979
+projector-tall-eco,bench_cycles,12969
+projector-tall-eco,bench_forward_steps_per_cycle,1.994
+projector-tall-eco,bench_slanted_forward_steps_per_cycle,1.855
+projector-tall-eco,cell_area_um2,8112.01
+projector-tall-eco,core_area_um2,16467
+projector-tall-eco,die_area_um2,17569.7
+projector-tall-eco,excepted_endpoints,456
+projector-tall-eco,exceptions,7
+projector-tall-eco,hold_slack_ns,0.007386
+projector-tall-eco,max_delays_ns,10.833
+projector-tall-eco,period_ns,0.833
+projector-tall-eco,power_mw,84.5897
+projector-tall-eco,setup_slack_ns,0.031055
+projector-tall-eco,synth_cells,39057
+projector-tall-eco,timed_endpoints,59275
+projector-tall-eco,wire_length_um,518490
