@@ -8,7 +8,9 @@ register port, resets and scan ports on the west edge (plan, section
 Derivative for a tall slot). The figures below come from the work-tree
 sign-off of the derivative at commit 09aa7de (``build/signoff/projector-tall``,
 final DEF sha256 83d33a47...) and the project's checks on the same layout,
-unless a line names another run.
+unless a line names another run. The release run of commit fb8c069 rebuilt
+the same DEF, and its ``points.txt`` files and unconstrained endpoints are
+the same.
 
 Same netlist
 ------------
@@ -196,4 +198,8 @@ What was not run
 
 * No top level was built with the tall views; they were read by the
   project's check only.
-* The port-input and scan-link hold cells of the derivative were not traced.
+* The port-input and scan-link hold cells were traced to the arrival of
+  the brick load's port registers (29.0 ps after the reference register's
+  early arrival at FF, mean, against 20.6 ps in the wide slot; 281 cells
+  behind the ``brick_in`` port buffers against 144) and to the chains'
+  clock leaf changes (2,285 against 1,908), not path by path.

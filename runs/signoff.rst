@@ -375,3 +375,62 @@ checks on the same layout, from the same run::
 The probe at the flow's adjustments plus 0.10 is recorded, not held to a
 bar. The metal-only ECO rehearsal on this base ran in the work tree (run
 record Metal-only ECO rehearsal); the release run does not repeat it.
+
+Release 1.6 run
+---------------
+
+``make signoff`` ran on a fresh clone of commit fb8c069 (tag ``v1.6`` in
+the work tree), beside the project, with an empty build folder and an empty
+home folder, in 58 minutes, and exited with status 0. It built and signed
+off both slots. The main line's final DEF is release 1.5's byte for byte
+(sha256 68ba2d8b...), and its sign-off ended as in the Release 1.5 run::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN projector (not signed off): 28 passed; open: equiv, constrained; not applicable: frozen, antenna, levels, faults
+
+The derivative's final DEF equals that of the work-tree sign-off of 09aa7de
+byte for byte (sha256 83d33a47...)::
+
+    PASS  rebuilt      5 of 5 items passed, 3 s
+    PASS  bench        16 of 16 items passed, 240 s
+    OPEN  equiv        5 of 6 items passed, 244 s
+            error registers: 15 of 11202 registers' next states are undecided: spare_c0r3_sdfhx1_1, ...
+    PASS  slack        36 of 36 items passed, 293 s
+    PASS  lvs          7 of 7 items passed, 371 s
+    PASS  gatesim      24 of 24 items passed, 753 s
+    PASS  drc          3 of 3 items passed, 789 s
+    PASS  power        4 of 4 items passed, 804 s
+    PASS  ir           2 of 2 items passed, 897 s
+    PASS  rtl          7 of 7 items passed, 946 s
+    OPEN  constrained  17 of 19 items passed, 1031 s
+            fail endpoints/func: 15 endpoints are unconstrained: u_brick_port.g_buffer[0].stored_data[6]$_DFF_P_/SI, ...
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN projector-tall (not signed off): 28 passed; open: equiv, constrained; not applicable: frozen, antenna, levels, faults
+
+The report gives setup slack +30.6 ps, hold slack +7.4 ps at FF and +22.5
+ps at SS, 84.59 mW of workload power (the goal of 84.6 mW met) and an IR
+drop of 1.83%. The two open checks are those of the ``tool:`` rows, with
+the derivative's 15 spare flops and the 15 scan inputs after them (run
+record Release 1.6). The project's own checks on the derivative, from the
+same run::
+
+    PASS clock_tree_insertion: 296.4 ps, limit 350.0 ps
+    PASS clock_tree_skew: 36.4 ps, limit 80.0 ps
+    47 passed, 0 failed
+    PASS toplevel: 562 ports timed at SS, 8 listed without a check
+    PASS view bounds: 272 interface arcs at SS and FF and 4 slews and loads bound the block, the smallest by 0.31 ps
+    PASS spare shift: 48 spare flops clocked, 15 scan inputs after them timed, worst setup 9771.1 ps, worst hold 14.3 ps
+    headroom: 0 tracks of overflow on 0 gcell edges, adjustments M2 0.35, M3 0.25, M4-M7 0.15 (flow + 0.05), 52732 nets unrouted first, build/projector_tall/6_final.odb
+    headroom: 0 tracks of overflow on 0 gcell edges, adjustments M2 0.40, M3 0.30, M4-M7 0.20 (flow + 0.10), 52732 nets unrouted first, build/projector_tall/6_final.odb
+    equivalence: netlist proved equal to the RTL
+    PASS base: build/projector_tall/6_final.def matches eco/tall/base_layers.sha256
+    PASS hold_cells: 760 functional hold cells, at most 764
+    stall_path: lane 1 queue (9 endpoints): worst slack 89.8 ps, arrival 952.6 ps, from u_lane0.u_bank3.a0_address[0]$_DFF_P_/QN to u_ray_input.g_queue[1].count[3]$_DFF_P_/D
+    brick_path: worst slack 24.6 ps, arrival 999.1 ps, from brick_out_tready to u_brick_port.buffer_count[2]$_DFF_P_/D
+    PASS same_netlist: build/projector_tall/1_synth.v and build/projector/1_synth.v, sha256 314588d3354ffde90b517249fa75005085b7725e1648d7dc9967b712fc127406
+
+Every negative case of both slots was rejected or refused. The ECO
+rehearsal on the derivative's base is not part of ``make signoff``; it ran
+in the work tree (run record Metal-only ECO rehearsal).
+
