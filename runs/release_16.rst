@@ -80,7 +80,10 @@ Power and grid
 Workload power is 84.59 mW, 55.16 mW of it in the banks; the goal of 84.6
 mW is met by 0.01 mW. Against the main line the clock network draws 6.38
 mW (5.70), the logic 12.19 mW (11.97), the flops 10.85 mW (10.82) and
-leakage 1.14 mW (1.12). The static drop is 1.759% on VDD and 1.825% on VSS,
+leakage 1.14 mW (1.12). The tree drives its leaf clusters of 32 registers
+with larger buffers than the main line's (438 BUFx12f against 156, 449
+BUFx6f against 728) over less wire (35.4 mm against 45.9 mm, ``make
+wire-classes``). The static drop is 1.759% on VDD and 1.825% on VSS,
 both at lane 0's bank 0, as in the main line. The sign-off's ``grid``,
 ``drc`` (0 violations) and ``lvs`` pass, so the M6 and M8 offsets of the
 main line serve the tall bank rows.
