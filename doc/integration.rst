@@ -109,13 +109,13 @@ of different sizes and with pins on other edges.
      - west edge, 81.527 to 148.230 um
    * - ``clk`` reference arrival, late and early, SS
      - 264.67 ps, 224.10 ps
-     - 269.96 ps, 227.61 ps
+     - 273.56 ps, 232.39 ps
    * - ``clk`` reference arrival, late and early, FF
      - 161.06 ps, 137.54 ps
-     - 165.14 ps, 140.71 ps
+     - 167.22 ps, 144.14 ps
    * - ``cfg_clk`` reference arrival, late and early, SS
      - 63.12 ps, 52.02 ps
-     - 65.29 ps, 53.86 ps
+     - 79.15 ps, 66.74 ps
 
 Pin layers, the supply pins on M9, the power grid's layers and pitches, the
 modes and the port budgets are those of the main line. The top-level check

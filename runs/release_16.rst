@@ -190,7 +190,21 @@ Other checks on the derivative
   flops near every point and 115 gates and 10 flops in each region.
 * Headroom probe: 0 tracks at the flow's adjustments + 0.05 and + 0.10.
 * Top level: 562 ports timed at SS and at FF on the tall views at 833 ps and
-  4 ns; the main line's LEF is rejected by the size assertion.
+  4 ns; the main line's LEF is rejected by the size assertion. The worst
+  slack of each interface (``make SLOT=tall check-toplevel``, the same in
+  the release run)::
+
+    Interface            Setup SS (ps)  Hold SS (ps)  Hold FF (ps)
+    descriptors          114.9          35.9          11.3
+    sums                 93.8           42.6          19.7
+    brick load           84.7           56.4          19.8
+    brick unload         38.4           52.2          23.9
+    register port        1906.5         32.7          8.6
+    scan chain 15        2597.2         44.8          16.6
+    scan chains 0 to 14  265.5          20.6          11.8
+    compute reset        697.5          none          none
+    configuration reset  771.5          none          none
+
 * View bounds: 272 interface arcs bound the block at SS and FF, by 0.31 ps
   at least.
 * Gate-level bench: 24 of 24 runs pass on the final netlist.
