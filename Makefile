@@ -23,6 +23,7 @@ export FLOW_HOME
 export RESULTS_DIR := $(BUILD_DIR)
 export REPORTS_DIR := $(BUILD_DIR)/reports
 export NETLIST := $(BUILD_DIR)/1_synth.v
+export PIN_MAP
 
 # CONTENT STAMPS
 # A stage's stamp is named by the hash of its inputs and of the stage before it,
@@ -31,8 +32,8 @@ stage_key = $(shell (echo $(1); cat /dev/null $(sort $(2)) | sha256sum) | sha256
 drop_stale = $(if $(wildcard $(2)),,$(shell rm -f $(BUILD_DIR)/stamps/$(1).*))
 
 SYNTH_KEY := $(call stage_key,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
-FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(LAYOUT_FILES) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl)
-PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),$(LAYOUT_FILES) flow/place.tcl flow/scan.tcl flow/pins.tcl flow/regions.tcl flow/route_layers.tcl flow/spares.tcl)
+FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(LAYOUT_FILES) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl $(PIN_MAP))
+PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),$(LAYOUT_FILES) flow/place.tcl flow/scan.tcl flow/regions.tcl flow/route_layers.tcl flow/spares.tcl)
 $(call drop_stale,synth,$(BUILD_DIR)/1_synth.v)
 $(call drop_stale,floorplan,$(BUILD_DIR)/2_floorplan.odb)
 $(call drop_stale,place,$(BUILD_DIR)/3_place.odb)
@@ -324,3 +325,10 @@ check-same-netlist-negative: check-same-netlist
 	@echo "PASS: every negative case was rejected"
 
 include tests/mutants.mk
+
+# PIN MAPS
+# Each slot's map is generated from its released abstract, which stays unchanged as the slot's
+# pin reference. make pin-map writes the slot's map; check-pin-map writes it again and compares.
+.PHONY: pin-map check-pin-map check-pin-map-negative
+pin-map:
+	python3 scripts/pin_map.py $(PIN_REFERENCE) "$(PIN_RELEASE)" $(PIN_MAP)

@@ -71,7 +71,6 @@ source flow/pdn.tcl
 
 # PINS
 source flow/pins.tcl
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # REPORTS
 report_design_area > $reports/2_floorplan_area.rpt

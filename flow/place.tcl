@@ -11,18 +11,15 @@ source flow/spares.tcl
 swap_scan_flops
 
 # FIRST PLACEMENT
+# The pins stand fixed from the floorplan, so the first placement draws the cells to them.
 source flow/regions.tcl
-global_placement -skip_io -density $place_density
+global_placement -density $place_density
 
 # SPARE CELLS
 create_spares
 
 # SCAN STITCH
 stitch_scan_chains $scan_chains $config_chain $scan_band_height $results/scan_chains.txt
-
-# PINS
-source flow/pins.tcl
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # PORT BUFFERS
 # Every port that switches gets its own buffer, so that the outside load and

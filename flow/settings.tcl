@@ -19,6 +19,9 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 24.0
 
 # PINS
+# The layers of the edge pins, east and west edges on M4 and north and south edges on M5, as the
+# released abstracts have them. The pin map gives each pin its layer; the top-level check holds
+# each edge to its layer.
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 

@@ -9,3 +9,6 @@ SLOT_ECO_CASES := tests/cases/tall
 SIGNOFF_NAME := projector-tall
 SLOT_CHECKS := check-same-netlist check-same-netlist-negative
 SLOT_PATHS := runs/signoff_paths_tall.rst
+PIN_REFERENCE := pins/reference/tall/projector.lef
+PIN_RELEASE := release 1.6 (commit fb8c069)
+PIN_MAP := pins/tall.map

@@ -38,23 +38,7 @@ proc brick_control_box {} {
 }
 
 # PINS
-# Port groups and their edge spans, as the pin placer's regions in um. The descriptors and sums
-# take the western half of the south edge, next to the clock corner, so that the queues and the
-# sum FIFO leave the southeast to lane 0's banks. The brick loads take the quarter of the east
-# edge below the centre line and the unloads the quarter above it. The register port takes the
-# southern part of the west edge, then the resets and the scan ports north of it.
-proc pin_regions {die_width die_height} {
-  global core_margin_x
-  set corner_end [expr {$core_margin_x + 6.0}]
-  return [list \
-    bottom:$corner_end-[expr {0.5 * $die_width}] {ray_t* sum_t*} \
-    right:[expr {0.25 * $die_height}]-[expr {0.5 * $die_height}] {brick_in_t*} \
-    right:[expr {0.5 * $die_height}]-[expr {0.75 * $die_height}] {brick_out_t*} \
-    bottom:0-$corner_end {clk} \
-    left:0-[expr {0.45 * $die_height}] {cfg_clk cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*} \
-    left:[expr {0.45 * $die_height}]-[expr {0.55 * $die_height}] {rst_n cfg_rst_n} \
-    left:[expr {0.55 * $die_height}]-$die_height {scan_*}]
-}
+# Frozen at the released abstract of the slot: flow/pins.tcl places them from pins/tall.map.
 
 # CLOCK TREE
 # With the wide slot's leaf clusters (24 registers within 40 um), 287 ends of functional hold

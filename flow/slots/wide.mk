@@ -9,3 +9,6 @@ SLOT_ECO_CASES := tests/cases
 SIGNOFF_NAME := projector
 SLOT_CHECKS :=
 SLOT_PATHS := runs/signoff_paths.rst
+PIN_REFERENCE := pins/reference/wide/projector.lef
+PIN_RELEASE := release 1.5 (commit 5031079)
+PIN_MAP := pins/wide.map

@@ -36,23 +36,7 @@ proc brick_control_box {} {
 }
 
 # PINS
-# Port groups and their edge spans, as the pin placer's regions in um. The placer counts
-# both ends of a span as inside, so the midpoint of the north edge is open to both brick
-# groups. clk and the resets lie close to the southwest corner.
-proc pin_regions {die_width die_height} {
-  global core_margin_x
-  set half [expr {$die_width / 2.0}]
-  set corner_end [expr {$core_margin_x + 6.0}]
-  set reset_end 16.0
-  return [list \
-    left:* {ray_t* sum_t*} \
-    top:0-$half {brick_in_t*} \
-    top:$half-$die_width {brick_out_t*} \
-    bottom:0-$corner_end {clk} \
-    bottom:$corner_end-$reset_end {rst_n cfg_rst_n} \
-    bottom:$reset_end-[expr {0.45 * $die_width}] {cfg_clk cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*} \
-    bottom:[expr {0.55 * $die_width}]-$die_width {scan_*}]
-}
+# Frozen at the released abstract of the slot: flow/pins.tcl places them from pins/wide.map.
 
 # CLOCK TREE
 set sink_cluster_size 24          ;# registers on one leaf buffer
