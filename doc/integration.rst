@@ -8,10 +8,10 @@ exchanges bricks with the DMA on its north edge, and has the register port,
 the clocks, the resets and the scan ports on its south edge. These notes
 are for release 1.2 of the 1.2 GHz grade, which runs ``clk`` at 833 ps in the
 outline of 1.0. The power goal of release 1.2 is open, with 30.13 mW outside
-the banks against the target of 29.3 mW (see the README). Every figure below
-comes from the sign-off of the release 1.2 layout, the work-tree run of
-commit 912991c whose layout the release run rebuilds, unless it names another
-run. Releases 1.0 (943 ps), 1.0.1 and 1.1 keep their own notes at their
+the banks against the target of 29.3 mW (release notes, section Release
+1.2). Every figure below comes from the sign-off of the release 1.2 layout,
+the work-tree run of commit 912991c whose layout the release run rebuilds,
+unless it names another run. Releases 1.0 (943 ps), 1.0.1 and 1.1 keep their own notes at their
 commits.
 
 Release 1.4 is a metal-only change on the base layers of release 1.3. The
@@ -21,7 +21,7 @@ and the one change at the interface is bit 3 of ``ERRORS``, ``SATURATED``
 (interface specification, section Registers). The views of 1.4 are written
 from the ECO layout by ``make eco-views`` into
 ``build/eco/saturation/handoff/``, and the committed ones are held to them.
-Their figures are in the README, section Release 1.4, and in the view
+Their figures are in the release notes, section Release 1.4, and in the view
 bounds table that the release run writes; the figures below are those of
 the runs they name.
 
@@ -31,6 +31,8 @@ outline, and a top level that used the 1.4 views sees these changes:
 * The ports keep their edges, their regions and the clock corner, but 526
   of the 570 pins move inside their regions (10.5 um on average, 56 um at
   most), so the LEF must be read again and the top level routed to it.
+  These are the last pin moves: from release 1.7 every build places the
+  pins of the 1.5 abstract (see Pin freeze (release 1.7)).
 * The timing views are written again from the 1.5 layout. The reference
   arrivals of the hand-off's clock files move as below, and every arc was
   rebuilt; ``make check-view-bounds`` and ``make check-toplevel`` pass on
@@ -124,6 +126,52 @@ and asserts the tall slot's size; given the main line's LEF it fails. The
 port slacks on the tall views are in the run record Release 1.6. The
 arrivals above are those of the committed views of each slot.
 
+Pin freeze (release 1.7)
+------------------------
+
+From release 1.7 the pins of both slots are frozen. Each slot's pin contract
+is its released abstract, kept unchanged in the repository, and the map made
+from it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 24 26
+
+   * - Slot
+     - Pin reference
+     - Released in
+     - Map
+   * - wide
+     - ``pins/reference/wide/projector.lef``
+     - release 1.5, commit 5031079
+     - ``pins/wide.map``
+   * - tall
+     - ``pins/reference/tall/projector.lef``
+     - release 1.6, commit fb8c069
+     - ``pins/tall.map``
+
+``scripts/pin_map.py`` writes the map from the reference, one row for each
+of the 568 signal ports with its layer and its rectangle in die
+coordinates, and ``make check-pin-map`` requires the committed map to equal
+a fresh one. ``VDD`` and ``VSS`` have no row, because their pins are the M9
+straps of the power grid. Every build places every signal pin exactly as
+its row says, as a fixed pin at the floorplan, and no later step moves one.
+The floorplan check holds every built signal pin to the reference to the
+database unit at the floorplan, after placement and on the final layout.
+
+The views in ``handoff/`` and ``handoff/tall/`` are still written again by
+every build, because the timing views and the clock files follow the
+layout. Their signal pins are held to the reference by ``make
+check-view-pins``, so a top level routed to its slot's released abstract
+keeps its route across builds. It must still read the new timing views and
+clock files of each build.
+
+A pin change is a change of the contract, never a side effect of a build.
+It takes a new reference abstract and a new map, committed on purpose, new
+views, and a new top-level route to the new pins.
+
+TBD-1.7 slacks
+
 Hand-off
 --------
 
@@ -198,8 +246,10 @@ Pins
 ----
 
 Every signal pin is a shape 0.024 um wide that reaches 0.084 um into the
-block from its edge. Positions are the pin centres along the edge, from the
-final DEF, measured from the southwest corner. The LEF has the same shapes.
+block from its edge. Positions are the pin centres along the edge, measured
+from the southwest corner, as the wide slot's pin map (``pins/wide.map``)
+gives them. Every build places them there (see Pin freeze (release 1.7)),
+and the tall slot's are in ``pins/tall.map``.
 
 .. list-table::
    :header-rows: 1
@@ -214,12 +264,12 @@ final DEF, measured from the southwest corner. The LEF has the same shapes.
      - M4
      - ``ray_tdata[127:0]``, ``ray_tvalid``, ``ray_tready``
      - 130
-     - y 0.78 to 91.31
+     - y 0.78 to 106.86
    * - west
      - M4
      - ``sum_tdata[63:0]``, ``sum_tvalid``, ``sum_tready``
      - 66
-     - y 22.09 to 48.59
+     - y 14.32 to 44.17
    * - north
      - M5
      - ``brick_in_*``
@@ -229,7 +279,7 @@ final DEF, measured from the southwest corner. The LEF has the same shapes.
      - M5
      - ``brick_out_*``
      - 131
-     - x 74.12 to 146.60
+     - x 74.12 to 146.70
    * - south
      - M5
      - ``clk``
@@ -239,18 +289,18 @@ final DEF, measured from the southwest corner. The LEF has the same shapes.
      - M5
      - ``rst_n``, ``cfg_rst_n``
      - 2
-     - x 15.95 and 10.00
+     - x 15.85 and 15.95
    * - south
      - M5
      - ``cfg_clk``, ``cfg_req``, ``cfg_write``, ``cfg_addr[5:0]``,
        ``cfg_wdata[31:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``
      - 74
-     - x 16.04 to 63.76
+     - x 16.04 to 40.62
    * - south
      - M5
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 33
-     - x 81.52 to 141.32
+     - x 81.52 to 140.56
    * - east
      -
      - none
@@ -329,7 +379,7 @@ Clocks
      - 10 ns
      - the chip spine
    * - ``cfg_clk``
-     - south edge, x 16.14 um
+     - south edge, x 23.72 um
      - 4 ns
      - 10 ns
      - asynchronous to ``clk``
@@ -460,8 +510,8 @@ of 23 gates, two scan flops and their clock gate, named ``spare_c<column>r<row>_
 (the plan, section Spare cells). Using a spare flop means connecting its D
 and its group's clock gate enable (tied low until then); the flop is already
 a sink of the tree and on a chain, so the tree and the chain order stay as
-they are. The ECO stage and its configuration are described in the README,
-Release 1.3; from release 1.5 its base is the 1.5 layout.
+they are. The ECO stage and its configuration are described in the release
+notes, section Release 1.3; from release 1.5 its base is the 1.5 layout.
 
 ``scan_en`` must be held low in functional operation, because it selects the
 scan input of every flop and is also the test enable of every clock gate. In
