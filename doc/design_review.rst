@@ -36,7 +36,8 @@ slot (1.6), which read it against the requirements, the plan, the records of
 release 1.5, the flow's settings, region, pin and spare scripts, the
 floorplan and top-level checks, the ECO make file, the RTL of the context
 and queue units, the macro and technology LEFs and the sign-off tool's
-notes, and ran no flow.
+notes, and ran no flow. Findings I1 to I5, in the last section, come from the
+review of the pin freeze (1.7).
 
 .. list-table::
    :header-rows: 1
@@ -585,3 +586,81 @@ notes, and ran no flow.
      - ``make SLOT=tall check-toplevel-negative`` (the main line's LEF
        rejected) and ``make check-toplevel-negative`` (the tall LEF
        rejected)
+
+Pin freeze (release 1.7)
+------------------------
+
+The review of release 1.7 looked for checks that compare a layout with its
+own input or output, margins that the new placement can lose, checks that
+cannot fail, and what the short README must still carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - Both pin checks compared a layout with its own input or output. A
+       map row edited by one track is placed as written and passes a check
+       that reads the same map. The abstract in ``handoff/`` is written
+       again by every build, so a moved pin becomes the released one with
+       the next views. CI builds no abstract, and the abstracts carry
+       ``VDD`` and ``VSS`` as M9 straps, which a rule of one row a port
+       rejects.
+     - high
+     - The released abstracts stay committed unchanged as the pin
+       references. The map is generated from the reference for the signal
+       ports only, and again in CI. The floorplan and view checks hold
+       every built pin to the reference, never to the map or the last
+       views.
+     - ``make check-pin-map`` and ``check-pin-map-negative``; item
+       ``pin_reference`` of the floorplan check, with the pin moved in a
+       DEF copy and the map without a row in ``check-floorplan-negative``;
+       ``make check-view-pins`` and ``check-view-pins-negative``
+   * - I2
+     - The tall slot's functional hold cells (760 of 764) and workload power
+       (84.59 of 84.6 mW) stood as known limits with margins of 4 cells and
+       0.01 mW, although a release is done only when every bar is met.
+       Fixed pins change the placement and the clock tree that both follow.
+     - high
+     - Both are bars like the rest. A miss is closed at its cause, for
+       example by deriving the leaf clusters again, and only after three
+       different well-founded attempts is it listed in a pending row
+       narrowed to the slot.
+     - ``make check-hold-cells`` and the sign-off's ``goals`` on both final
+       layouts
+   * - I3
+     - The same-netlist check hashed the wide slot's netlist against itself,
+       so in that slot it could not fail.
+     - medium
+     - Each slot's synthesized netlist is compared with a committed sha256
+       (314588d3...), and a netlist with one gate renamed must fail in each
+       slot.
+     - ``make check-same-netlist`` and its negative in both slots, in
+       ``make signoff`` and CI
+   * - I4
+     - "No clock wire moved" in the ECO rehearsal had no bar. ``[frozen]``
+       compares the clock tree's cells, places and sinks and the layers V7
+       to M9, while the clock nets route on M4 to M7, where the router can
+       move clock trunks.
+     - medium
+     - The stage's count of rerouted clock nets is a bar: a change to the
+       wires of any clock net stops the stage, and a negative case makes it
+       stop.
+     - the rehearsal on each new base; ``check-eco-clock-negative``
+   * - I5
+     - A README cut short could drop the known limits (the bank model's
+       estimates, the surviving mutants, the ``tool:`` rows with their
+       stand-ins, and that the block is not signed off while they stand),
+       the pointer to the tool layer, and the commits and rebuild commands
+       of the releases, among them that 1.4 needs the history back to the
+       1.3 base and that ``--release`` refuses open rows.
+     - low
+     - The README keeps these limits, the pointer to ``tools/README.rst``
+       and a table of the releases with commit, tag, contents and rebuild
+       command. The notes of each release are in the release notes.
+     - the README as landed
