@@ -87,12 +87,17 @@ floorplan_reject = out=$$(CHECK_STAGE=$(or $(3),floorplan) CHECK_DEF=$(1) \
   if [ $$status -eq 0 ] || ! grep -q '$(2)' <<< "$$out"; then echo "not rejected: $(2)"; exit 1; fi
 
 # On both slots, lane 0 with bank 1 moved 4 um east, which leaves an 8 um channel in front of
-# bank 2, and with bank 1 moved 1 um north into the rows above it. On the wide slot, a brick
-# input pin moved 74.1 um east lies past the midpoint of the north edge wherever the placer put
-# it. On the tall slot, a register port pin is moved along the west edge to three quarters of
-# its height, into the scan span, a brick input pin is put in the middle of the south edge, and
-# the slot's settings are set at 1.25 to 1 with width and height swapped. The tall cases move
-# the pins from wherever the placer put them to points taken from the die's size.
+# bank 2, and with bank 1 moved 1 um north into the rows above it. The floorplan with one pin
+# moved by one track must fail the pin reference, and the floorplan stage must stop on a pin map
+# without that pin's row and on one with a row for brick_out_tuser, a port the block does not
+# have. Those stage runs write into the checks folder. The floorplan as it is must fail when the
+# pin reference is missing, and when the reference holds a polygon, a shape that the check does
+# not read. On the wide slot, a brick input pin moved 74.1 um east lies past the midpoint of the
+# north edge wherever the placer put it. On the tall slot, a register port pin is moved along the
+# west edge to three quarters of its height, into the scan span, a brick input pin is put in the
+# middle of the south edge, and the slot's settings are set at 1.25 to 1 with width and height
+# swapped. The tall cases move the pins from wherever the placer put them to points taken from
+# the die's size.
 .PHONY: check-floorplan-negative
 check-floorplan-negative: $(PLACE_STAMP)
 	@mkdir -p $(CHECKS_DIR)
@@ -102,6 +107,20 @@ check-floorplan-negative: $(PLACE_STAMP)
 	@python3 scripts/move_macro.py $(BUILD_DIR)/2_floorplan.def u_lane0.u_bank1.u_ram.u_macro 0.0 1.0 \
 	  $(CHECKS_DIR)/floorplan_halo.def
 	@$(call floorplan_reject,$(CHECKS_DIR)/floorplan_halo.def,^FAIL keepout: u_lane0.u_bank1.u_ram.u_macro)
+	@python3 scripts/move_macro.py $(BUILD_DIR)/2_floorplan.def $(MOVED_PIN) $(MOVED_PIN_STEP) \
+	  $(CHECKS_DIR)/floorplan_pin.def
+	@$(call floorplan_reject,$(CHECKS_DIR)/floorplan_pin.def,^FAIL pin_reference: $(MOVED_PIN): )
+	@grep -v '^$(MOVED_PIN) ' $(PIN_MAP) > $(CHECKS_DIR)/pin_map_short.map
+	@$(call pin_map_reject,$(CHECKS_DIR)/pin_map_short.map,pin map $(CHECKS_DIR)/pin_map_short.map: port $(MOVED_PIN) has no row)
+	@sed -n 's/^$(MOVED_PIN) /brick_out_tuser /p' $(PIN_MAP) | cat $(PIN_MAP) - > $(CHECKS_DIR)/pin_map_extra.map
+	@$(call pin_map_reject,$(CHECKS_DIR)/pin_map_extra.map,pin map $(CHECKS_DIR)/pin_map_extra.map: row brick_out_tuser names no signal port)
+	@cp $(BUILD_DIR)/2_floorplan.def $(CHECKS_DIR)/reference_missing.def
+	@export PIN_REFERENCE=$(CHECKS_DIR)/reference_missing.lef; \
+	  $(call floorplan_reject,$(CHECKS_DIR)/reference_missing.def,^FAIL pin_reference: no abstract at )
+	@cp $(BUILD_DIR)/2_floorplan.def $(CHECKS_DIR)/reference_polygon.def
+	@sed '0,/^ *RECT /s//        POLYGON /' $(PIN_REFERENCE) > $(CHECKS_DIR)/reference_polygon.lef
+	@export PIN_REFERENCE=$(CHECKS_DIR)/reference_polygon.lef; \
+	  $(call floorplan_reject,$(CHECKS_DIR)/reference_polygon.def,^FAIL pin_reference: .* not read: POLYGON )
 ifeq ($(SLOT),wide)
 	@python3 scripts/move_macro.py $(BUILD_DIR)/3_place.def 'brick_in_tdata[101]' 74.1 0.0 \
 	  $(CHECKS_DIR)/placed_pin.def
@@ -271,7 +290,8 @@ SIGNOFF_CHECKS := own-checks check-clock-tree check-floorplan check-floorplan-ne
   check-view-bounds check-view-bounds-negative check-spares check-spares-negative \
   check-spare-shift check-spare-shift-negative headroom-probe headroom-wide \
   equiv-final check-equiv-final-negative check-metal-eco-negative check-eco-base-negative \
-  check-hold-cells check-hold-cells-negative stall-path brick-path $(SLOT_CHECKS)
+  check-hold-cells check-hold-cells-negative stall-path brick-path check-pin-map check-pin-map-negative \
+  check-view-pins check-view-pins-negative $(SLOT_CHECKS)
 .PHONY: signoff signoff-slot
 signoff-slot: gds handoff layout-picture
 	status=0; \
@@ -329,6 +349,59 @@ include tests/mutants.mk
 # PIN MAPS
 # Each slot's map is generated from its released abstract, which stays unchanged as the slot's
 # pin reference. make pin-map writes the slot's map; check-pin-map writes it again and compares.
-.PHONY: pin-map check-pin-map check-pin-map-negative
+# The layout checks compare with the reference itself, never with the map that placed the pins
+# or with the abstract that the build writes.
+export PIN_REFERENCE
+
+.PHONY: pin-map check-pin-map check-pin-map-negative check-view-pins check-view-pins-negative
 pin-map:
 	python3 scripts/pin_map.py $(PIN_REFERENCE) "$(PIN_RELEASE)" $(PIN_MAP)
+
+check-pin-map:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/pin_map.py $(PIN_REFERENCE) "$(PIN_RELEASE)" $(CHECKS_DIR)/pin_map.map \
+	  || { echo "FAIL pin_map: no map from $(PIN_REFERENCE)"; exit 1; }
+	@python3 scripts/compare_pin_map.py $(CHECKS_DIR)/pin_map.map $(PIN_MAP)
+
+# BUILT ABSTRACT
+check-view-pins: handoff
+	@tclsh scripts/check_view_pins.tcl $(PIN_REFERENCE) $(HANDOFF_DIR)/$(DESIGN).lef
+
+# NEGATIVE CASES
+# brick_out_tlast moved by one track along its edge: an M5 pin on the north edge of the wide slot
+# steps 0.048 um in x, an M4 pin on the east edge of the tall slot 0.048 um in y.
+MOVED_PIN := brick_out_tlast
+MOVED_PIN_STEP_wide := 0.048 0.0
+MOVED_PIN_STEP_tall := 0.0 0.048
+MOVED_PIN_STEP := $(MOVED_PIN_STEP_$(SLOT))
+
+# $(call map_row_move,MAP,PORT,DX,DY,OUT): MAP with the row of PORT moved by DX, DY um
+map_row_move = awk -v port='$(2)' -v dx=$(3) -v dy=$(4) \
+  '$$1 == port {for (i = 3; i <= 6; i++) $$i = sprintf("%.3f", $$i + (i % 2 ? dx : dy)); moved = 1} \
+  {print} END {exit !moved}' $(1) > $(5)
+
+# $(call lef_pin_move,LEF,PIN,DX,DY,OUT): LEF with the shapes of PIN moved by DX, DY um
+lef_pin_move = awk -v pin='$(2)' -v dx=$(3) -v dy=$(4) \
+  '$$1 == "PIN" && $$2 == pin {moving = 1} \
+  moving && $$1 == "RECT" {for (i = 2; i <= 5; i++) $$i = sprintf("%.3f", $$i + (i % 2 ? dy : dx)); moved = 1} \
+  $$1 == "END" && $$2 == pin {moving = 0} {print} END {exit !moved}' $(1) > $(5)
+
+# $(call pin_map_reject,MAP,PATTERN): the floorplan stage must stop on MAP with a message that
+# matches PATTERN. It writes into the checks folder, so the slot's own floorplan stays as it is.
+pin_map_reject = mkdir -p $(basename $(1))/reports; \
+  out=$$(PIN_MAP=$(1) RESULTS_DIR=$(basename $(1)) REPORTS_DIR=$(basename $(1))/reports \
+    $(call pnr_run,flow/floorplan.tcl,$(basename $(1)).log) 2>&1); status=$$?; \
+  grep -o 'pin map .*' <<< "$$out" | head -1; \
+  if [ $$status -eq 0 ] || ! grep -q '$(2)' <<< "$$out"; then echo "not rejected: $(2)"; exit 1; fi
+
+check-pin-map-negative: check-pin-map
+	@$(call map_row_move,$(PIN_MAP),$(MOVED_PIN),$(word 1,$(MOVED_PIN_STEP)),$(word 2,$(MOVED_PIN_STEP)),$(CHECKS_DIR)/pin_map_moved.map)
+	@row=$$(grep '^$(MOVED_PIN) ' $(CHECKS_DIR)/pin_map_moved.map); \
+	  $(call expect_fail,python3 scripts/compare_pin_map.py $(CHECKS_DIR)/pin_map.map $(CHECKS_DIR)/pin_map_moved.map,^FAIL pin_map: .* line [0-9]*: $$row)
+	@echo "PASS: every negative case was rejected"
+
+check-view-pins-negative: handoff
+	@mkdir -p $(CHECKS_DIR)
+	@$(call lef_pin_move,$(HANDOFF_DIR)/$(DESIGN).lef,$(MOVED_PIN),$(word 1,$(MOVED_PIN_STEP)),$(word 2,$(MOVED_PIN_STEP)),$(CHECKS_DIR)/view_pin_moved.lef)
+	@$(call expect_fail,tclsh scripts/check_view_pins.tcl $(PIN_REFERENCE) $(CHECKS_DIR)/view_pin_moved.lef,^FAIL view_pins: $(MOVED_PIN): )
+	@echo "PASS: every negative case was rejected"

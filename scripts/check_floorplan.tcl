@@ -192,6 +192,38 @@ foreach inst $macros {
     [format "%s: %.3f um to the nearer die edge, at least %s less a site" $name [um $inset] $bank_row_inset]
 }
 
+# PIN REFERENCE
+# Every signal pin is held to the slot's released abstract (PIN_REFERENCE), which is read here
+# and not through the pin map, so that a fault in the map or its generator still shows.
+set reference_path [expr {[info exists ::env(PIN_REFERENCE)] ? $::env(PIN_REFERENCE) : ""}]
+set dbu [$block getDbUnitsPerMicron]
+if {[catch {
+  source scripts/lef_pins.tcl
+  set want [pins_units [dict get [read_abstract_pins $reference_path] pins] $dbu]
+} message]} {
+  result pin_reference 0 $message
+} else {
+  set have {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [expr {[$box xMin] - [$die xMin]}] \
+          [expr {[$box yMin] - [$die yMin]}] [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+      }
+    }
+    dict set have [$bterm getName] $shapes
+  }
+  set differences [pin_differences $have $want]
+  foreach {name ours theirs} $differences {
+    result pin_reference 0 "$name: [shapes_text $ours $dbu] in the layout, [shapes_text $theirs $dbu] in $reference_path"
+  }
+  if {[llength $differences] == 0} {
+    result pin_reference 1 "[dict size $have] signal pins as in $reference_path"
+  }
+}
+
 if {$stage eq "floorplan"} finish
 
 # PIN EDGES
