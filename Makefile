@@ -179,9 +179,9 @@ check-equiv-final-negative: $(FINAL_DEP)
 # The derivative's floorplan and its checks, in a make of its own for the tall slot
 .PHONY: ci-flow-tall
 ci-flow-tall:
-	$(MAKE) SLOT=tall check-floorplan check-floorplan-negative
+	$(MAKE) SLOT=tall check-pin-map check-pin-map-negative check-floorplan check-floorplan-negative
 
-ci-flow: check-floorplan check-floorplan-negative early equiv ci-flow-tall
+ci-flow: check-pin-map check-pin-map-negative check-floorplan check-floorplan-negative early equiv ci-flow-tall
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
