@@ -271,7 +271,8 @@ SIGNOFF_CHECKS := own-checks check-clock-tree check-floorplan check-floorplan-ne
   check-view-bounds check-view-bounds-negative check-spares check-spares-negative \
   check-spare-shift check-spare-shift-negative headroom-probe headroom-wide \
   equiv-final check-equiv-final-negative check-metal-eco-negative check-eco-base-negative \
-  check-hold-cells check-hold-cells-negative stall-path brick-path $(SLOT_CHECKS)
+  check-hold-cells check-hold-cells-negative stall-path brick-path \
+  check-same-netlist check-same-netlist-negative $(SLOT_CHECKS)
 .PHONY: signoff signoff-slot
 signoff-slot: gds handoff layout-picture
 	status=0; \
@@ -306,22 +307,24 @@ brick-path: $(FINAL_DEP)
 	grep -E '^(brick_path|FAIL)' $(REPORTS_DIR)/6_final_brick_path.rpt
 
 # SAME NETLIST
-# The derivative starts from the main line's synthesis: its own synthesis must give the main
-# line's netlist byte for byte, so that only the layout differs. A netlist with one gate renamed
-# must fail.
-MAIN_BUILD_DIR := build/$(DESIGN)
-same_netlist = a=$$(sha256sum < $(1) | cut -c1-64); b=$$(sha256sum < $(2) | cut -c1-64); \
-  if [ "$$a" = "$$b" ]; then echo "PASS same_netlist: $(1) and $(2), sha256 $$a"; \
-  else echo "FAIL same_netlist: $(1) sha256 $$a, $(2) sha256 $$b"; exit 1; fi
+# Both slots lay out the grade's one synthesis, whose netlist sha256 is committed in
+# flow/synth_netlist.sha256. Each slot's own synthesis must give that netlist byte for byte, so
+# that only the layout differs between slots. A netlist with one gate renamed must fail.
+SYNTH_NETLIST_HASH := flow/synth_netlist.sha256
+same_netlist = expected=$$(cat $(2)); actual=$$(sha256sum < $(1) | cut -c1-64); \
+  if ! [[ "$$expected" =~ ^[0-9a-f]{64}$$ ]]; then echo "FAIL same_netlist: $(2) holds no sha256"; exit 1; \
+  elif [ ! -s $(1) ]; then echo "FAIL same_netlist: $(1) is missing or empty"; exit 1; \
+  elif [ "$$actual" = "$$expected" ]; then echo "PASS same_netlist: $(1) sha256 $$actual, as committed"; \
+  else echo "FAIL same_netlist: $(1) sha256 $$actual, committed $$expected"; exit 1; fi
 .PHONY: check-same-netlist check-same-netlist-negative
 check-same-netlist: $(SYNTH_STAMP)
-	$(CHECK_MAKE) SLOT=wide BUILD_DIR=$(MAIN_BUILD_DIR) synth > /dev/null
-	@$(call same_netlist,$(NETLIST),$(MAIN_BUILD_DIR)/1_synth.v)
+	@$(call same_netlist,$(NETLIST),$(SYNTH_NETLIST_HASH))
 
-check-same-netlist-negative: check-same-netlist
+check-same-netlist-negative: $(SYNTH_STAMP)
 	@mkdir -p $(CHECKS_DIR)
 	@sed '0,/ _[0-9]*_ (/s// _renamed_ (/' $(NETLIST) > $(CHECKS_DIR)/renamed_synth.v
-	@$(call expect_fail,$(call same_netlist,$(CHECKS_DIR)/renamed_synth.v,$(MAIN_BUILD_DIR)/1_synth.v),^FAIL same_netlist:)
+	@! cmp -s $(NETLIST) $(CHECKS_DIR)/renamed_synth.v || { echo "no gate renamed in $(NETLIST)"; exit 1; }
+	@$(call expect_fail,$(call same_netlist,$(CHECKS_DIR)/renamed_synth.v,$(SYNTH_NETLIST_HASH)),^FAIL same_netlist:)
 	@echo "PASS: every negative case was rejected"
 
 include tests/mutants.mk
