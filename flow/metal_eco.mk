@@ -102,6 +102,25 @@ check-eco-base-negative: $(BASE_STAMP)
 	@$(call expect_fail,python3 scripts/base_hash.py $(ECO_BASE_HASH) $(ECO_CHECKS_DIR)/eco_base_moved.def,^FAIL base: )
 	@echo "PASS: every negative case was rejected"
 
+# A clock leaf net routed again: the wire of the net on the clock pin of the register that both
+# rehearsal patches feed is destroyed with the patch nets, and the stage must stop on the clock
+# bar after the route. The case runs the whole route phase in the checks folder. A net routed
+# back to its old shapes leaves the bar nothing to stop, and the case fails.
+ECO_CLOCK_SINK := u_lane1.u_bank2.m2_voxel\[10\]$$_DFF_P_/CLK
+unexport ECO_REROUTE_CLOCK_PIN
+
+.PHONY: check-eco-clock-negative
+check-eco-clock-negative: $(BASE_STAMP)
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@out=$$(ECO_REROUTE_CLOCK_PIN='$(ECO_CLOCK_SINK)' $(ECO_ENV) ECO_PATCH=$(ECO_PATCH) ECO_DIR=$(ECO_CHECKS_DIR) \
+	  $(call pnr_run,flow/metal_eco.tcl,$(ECO_CHECKS_DIR)/eco_clock_rerouted.log) 2>&1); status=$$?; \
+	  victim=$$(sed -n 's/^eco: wire of clock net \([^ ]*\) on .* destroyed.*/\1/p' <<< "$$out"); \
+	  grep -E '^eco: (wire of clock net|wires changed|rerouted clock)' <<< "$$out"; grep -o 'eco: stopped:.*' <<< "$$out"; \
+	  if [ $$status -eq 0 ] || [ -z "$$victim" ] || ! grep -qxF "eco: rerouted clock net $$victim" <<< "$$out" \
+	    || ! grep -q 'eco: stopped: wires changed on [1-9][0-9]* clock nets' <<< "$$out"; then \
+	    tail -3 $(ECO_CHECKS_DIR)/eco_clock_rerouted.log; echo 'not stopped: clock leaf net on $(ECO_CLOCK_SINK) routed again'; exit 1; fi
+	@echo "PASS: the rerouted clock net stopped the stage"
+
 # CHECKS ON THE ECO LAYOUT
 # The layout checks of the make files run again with the ECO folder as their build folder.
 # The chain order is the base's, and the router may move clock wires next to the patch, so the

@@ -392,6 +392,9 @@ if {$phase eq "patch"} {
   error "eco: unknown phase $phase"
 }
 
+# Results of an earlier route go first, so that a stopped route leaves no ECO layout behind.
+file delete {*}[glob -nocomplain $results/6_final.* $results/6_rejected.def $results/metal_eco.rpt]
+
 # PARASITICS BEFORE
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/base.spef
@@ -491,6 +494,39 @@ set placements_before [placements $block]
 set mesh_before [mesh_shapes $block]
 set wires_before [net_wires $block]
 
+# CLOCK LEAF NET FOR THE NEGATIVE CASE
+# ECO_REROUTE_CLOCK_PIN names a register's clock pin. The wire of the leaf net on that pin is
+# destroyed with the patch nets, so the router has to route a clock net again and the clock bar
+# below must stop the stage.
+set clock_victim ""
+if {[info exists ::env(ECO_REROUTE_CLOCK_PIN)] && $::env(ECO_REROUTE_CLOCK_PIN) ne ""} {
+  set sink $::env(ECO_REROUTE_CLOCK_PIN)
+  if {![regexp {^(.+)/([^/]+)$} $sink -> inst_name pin]} {
+    error "eco: $sink is not INSTANCE/PIN"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    error "eco: no pin $sink"
+  }
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {[pin_class $iterm] ne "clock" || $net eq "NULL" || ![dict exists $clock_nets [$net getName]]} {
+    error "eco: $sink is not a clock pin on a clock net"
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    foreach output [[$load getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [dict exists $clock_nets [[$output getNet] getName]]} {
+        error "eco: [$net getName] feeds [pin_name $output], so it is no leaf net of the clock tree"
+      }
+    }
+  }
+  if {[$net getWire] eq "NULL"} {
+    error "eco: clock net [$net getName] has no wire in the base"
+  }
+  set clock_victim [$net getName]
+}
+
 # ROUTING LAYERS AND BANK PIN EDGES
 source flow/route_layers.tcl
 source flow/bank_edges.tcl
@@ -505,6 +541,42 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
+
+# The router gave a destroyed clock wire back shape for shape, so the middle third of the net's
+# longest segment is blocked while it routes again.
+set victim_blocks {}
+if {$clock_victim ne ""} {
+  set wire [[$block findNet $clock_victim] getWire]
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set longest {}
+  set length 0
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] < 2} continue
+    set size [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+    if {$size > $length} {
+      set length $size
+      set longest [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  if {$length == 0} {
+    error "eco: clock net $clock_victim has no wire above M1"
+  }
+  lassign $longest layer x0 y0 x1 y1
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set third [expr {($x1 - $x0) / 3}]
+    set x0 [expr {$x0 + $third}]
+    set x1 [expr {$x1 - $third}]
+  } else {
+    set third [expr {($y1 - $y0) / 3}]
+    set y0 [expr {$y0 + $third}]
+    set y1 [expr {$y1 - $third}]
+  }
+  lappend victim_blocks [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  odb::dbWire_destroy $wire
+  puts "eco: wire of clock net $clock_victim on $sink destroyed, [$layer getName] blocked from ($x0 $y0) to ($x1 $y1)"
+}
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $results/congestion.rpt
 stop_on_overflow eco
@@ -514,7 +586,7 @@ stop_on_overflow eco
 set_thread_count 8
 detailed_route -output_drc $results/drc.rpt -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
 set_thread_count $thread_count
-foreach obstruction $bank_edge_blocks {
+foreach obstruction [concat $bank_edge_blocks $victim_blocks] {
   odb::dbObstruction_destroy $obstruction
 }
 
@@ -552,7 +624,7 @@ if {$mesh_after ne $mesh_before} {
 puts "eco: [dict size $placements_after] instances and [llength $mesh_after] shapes on V7 to M9 unchanged"
 
 # REROUTED NETS
-foreach name [dict keys $touched] {
+foreach name [concat [dict keys $touched] $clock_victim] {
   set net [$block findNet $name]
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     error "eco: net $name has no wire after routing"
@@ -575,6 +647,19 @@ foreach class {patch clock} {
   foreach name [lsort [dict get $rerouted $class]] {
     puts "eco: rerouted $class net $name"
   }
+}
+
+# CLOCK BAR
+# The sign-off's frozen table holds the clock tree's cells and sinks and V7 to M9, but not the
+# clock wires below V7, so any clock net whose wires changed stops the stage here, ahead of the
+# ECO database. The routed layout is kept as 6_rejected.def for a look.
+set clock_moved [lsort [dict get $rerouted clock]]
+if {[llength $clock_moved] > 0} {
+  write_def $results/6_rejected.def
+  error "eco: stopped: wires changed on [llength $clock_moved] clock nets (first [join [lrange $clock_moved 0 4] {, }]), no ECO database written, layout kept as $results/6_rejected.def"
+}
+if {$clock_victim ne ""} {
+  error "eco: clock net $clock_victim came back with its old shapes, so the bar had nothing to stop"
 }
 
 # ECO DATABASE
