@@ -90,7 +90,7 @@ repair_timing -setup -setup_margin $setup_margin
 # flow keeps out of logic, are freed for this repair alone.
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $delay_cells
 detailed_placement
 check_placement

@@ -40,14 +40,14 @@ repair_timing -setup -setup_margin $setup_margin
 # The delay cells are freed for hold repair alone, as at the clock tree stage.
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # HOLD CELLS OFF LONG PATHS
 source flow/hold_branches.tcl
 set long_path_slack 150.0
 set rewired [move_hold_chains $long_path_slack $hold_margin]
 repair_design
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $delay_cells
 detailed_placement
 check_placement

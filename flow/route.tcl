@@ -38,7 +38,7 @@ repair_timing -setup -setup_margin $setup_margin
 # The delay cells are freed for hold repair alone, as at the clock tree stage.
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt

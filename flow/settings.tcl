@@ -48,6 +48,11 @@ set signal_layer_top M7
 set clock_layer_bottom M4
 set power_layers {M8 M9}
 
+# HOLD REPAIR
+# Hold repair pads only the ends that miss the margin. A router whose repair also keeps slack in
+# hand at ends that meet it takes the option that stops this from the tool setup.
+set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+
 # PLACEMENT
 set place_density 0.62
 set place_setup_margin 35.0
