@@ -17,6 +17,10 @@ synth_run = $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
 # Sourced by the route stage before it estimates the global routes' parasitics.
 export ROUTE_ESTIMATES := tools/route_estimates.tcl
 
+# laypnr's hold repair also pads ends that meet the margin narrowly, to keep slack in hand. The
+# option stops that, so that only the ends that miss the margin get hold cells.
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # $(call pnr_run,SCRIPT,LOG)
 pnr_run = $(PNR) -log $(2) $(1)
 
