@@ -706,11 +706,13 @@ Positions are measured from the southwest corner.
      - none
      -
 
-The regions are listed once, in ``pin_regions`` of the flow settings, and the
-floorplan check holds every placed pin to the same list. Both ends belong to a
-region, as the pin placer reads it, so the midpoint of the north edge is open to
-both brick groups. No M5 track lies on it (the tracks are at 0.012 um plus
-multiples of 0.048 um), so no pin is placed there.
+Up to release 1.6 the pin placer put each group into its region on every
+build. Both ends belong to a region, as the pin placer reads it, so the
+midpoint of the north edge is open to both brick groups. No M5 track lies on
+it (the tracks are at 0.012 um plus multiples of 0.048 um), so no pin is
+placed there. The regions stay in the slot targets of the checks
+(``scripts/slot_targets.tcl``), and from release 1.7 every pin stands where
+the released abstract of its slot has it (section Pin freeze).
 
 In the final DEF of commit 83461c7 every pin lies in
 its region, with ``clk`` at 7.98 um. The floorplan meant the stall control
@@ -1034,7 +1036,8 @@ main line keeps its outline, settings and final layout.
 The flow takes the slot as a variant (``make SLOT=tall``). Every setting
 that follows the slot sits in the slot's file (``flow/slots/wide.tcl`` and
 ``flow/slots/tall.tcl``): outline, bank sites, the brick port's placement
-region, pin regions, grid offsets and the spare grid. Each slot builds in
+region, pin regions (pin maps from release 1.7), grid offsets and the spare
+grid. Each slot builds in
 its own folder and has its own views, ECO base and sign-off configuration
 (``flow/slots/SLOT.mk``). The floorplan and top-level checks hold each
 slot to targets written into the checks (``scripts/slot_targets.tcl``),
@@ -1203,6 +1206,59 @@ um) is 32.4 um from every kind. The tall grid has 4 columns by 6 rows, at
 pitches of 28.6 and 24.0 um, so the groups stand 14.3 um from the core's
 east and west edges and 12.0 um from its south and north edges. The worst
 point is 28.7 um from a spare of its kind (``make check-spares``).
+
+Pin freeze (release 1.7)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's top level has placed the engines and routed to the pins of the
+released views, those of release 1.5 in the wide slot and of release 1.6 in
+the tall slot. From release 1.7 the pins are frozen: every build of a slot
+places every signal pin exactly where that slot's released abstract has it,
+and no step of the flow moves one. Function and netlist stay those of 1.5
+and 1.6, and both slots are laid out, closed and signed off again.
+
+* The released abstracts stay unchanged in ``pins/reference/wide/`` and
+  ``pins/reference/tall/`` as the pin reference of each slot. They are never
+  renewed, while the views in ``handoff/`` and ``handoff/tall/`` are renewed
+  by every build.
+* ``scripts/pin_map.py`` writes one map a slot from its reference
+  (``pins/wide.map``, ``pins/tall.map``): each of the 568 signal ports with
+  its layer and rectangle in the die's coordinates. ``VDD`` and ``VSS`` are
+  made by the power grid and have no row. ``make pin-map`` writes a map
+  again, and ``make check-pin-map`` compares the committed map with a fresh
+  one.
+* The floorplan places every signal pin from the map as a fixed pin, before
+  anything else is placed (``flow/pins.tcl``), and stops on a port without a
+  row or a row without a port. The pin placer no longer runs, and the first
+  global placement sees the pins. The map is an input of the floorplan
+  stage's key.
+* The floorplan check (item ``pin_reference``, at the floorplan, after
+  placement and on the final layout) and ``make check-view-pins`` hold the
+  built pins and the built abstract's pins to the reference, to the database
+  unit. Neither compares a layout with the map that placed its pins or with
+  a view that the build renews.
+* The sha256 of the synthesized netlist, that of 1.5 and 1.6, is committed
+  (``flow/synth_netlist.sha256``), and ``make check-same-netlist`` compares
+  each slot's synthesis with it.
+
+Because the pin placer chose the pins on the placements of 1.5 and 1.6, the
+1.7 placements start from the pins that the old placements ended with. The
+layouts still change, and so does every figure that follows placement and
+the clock tree. The narrow figures of the tall slot (760 of at most 764
+functional hold cells, 84.59 mW against the power goal of 84.6 mW) are bars
+like every other target.
+
+The first layouts on the frozen pins needed 1,077 (wide) and 945 (tall)
+functional hold cells. The hold repair of each stage had also padded ends
+that met the margin narrowly, and every later stage kept those cells (run
+record Hold cells in release 1.7). The three hold repairs now pad only the
+ends that miss the margin of 5 ps.
+
+The rebuilt layouts are new ECO bases with new hash files, and the
+metal-only ECO stage is rehearsed again on each. The sign-off's ``[frozen]``
+table compares the clock tree's cells, places and sinks and the layers V7 to
+M9, while clock nets route on M4 to M7, so the ECO stage itself stops when
+the wires of any clock net changed.
 
 Power grid
 ----------

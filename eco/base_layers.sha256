@@ -1,1 +1,1 @@
-68ba2d8b028e86898a05baec18b00c64d2187d41e0868af0163216a102a4de9a  build/projector/6_final.def
+b90cf7e1f03ecbd024ee95aa21b159193fe0af3be9a84c64f6641b03dceaa731  build/projector/6_final.def

@@ -1,1 +1,1 @@
-83d33a473394f80daec2806c9035663eeac1aceb23d75d902ef0dd754a3c2e14  build/projector_tall/6_final.def
+548225f3a723cead65174076eaf4bd42abe47e3b90f86cd09f025ed88125d45d  build/projector_tall/6_final.def
