@@ -2,6 +2,7 @@ source flow/settings.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set design_input $results/3_place.odb
+set port_hold_guard $port_hold_margin
 source flow/setup_corners.tcl
 source flow/scan.tcl
 source flow/spares.tcl
@@ -81,7 +82,6 @@ restitch_scan_chains $scan_chains $config_chain $scan_band_height $scan_column_w
 
 # REPAIR
 set setup_margin 10.0
-set hold_margin 5.0
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -3,6 +3,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set design_input $results/5_route.odb
 set ::clock_tree_built 1
+set port_hold_guard $port_hold_margin
 source flow/setup_corners.tcl
 set block [ord::get_db_block]
 
@@ -27,7 +28,6 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 set setup_margin 5.0
-set hold_margin 5.0
 remove_fillers
 source flow/route_layers.tcl
 source flow/bank_edges.tcl

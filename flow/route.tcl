@@ -3,6 +3,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set design_input $results/4_cts.odb
 set ::clock_tree_built 1
+set port_hold_guard $port_hold_margin
 source flow/setup_corners.tcl
 source flow/overflow.tcl
 
@@ -25,7 +26,6 @@ stop_on_overflow "route (first global route)"
 # than extraction does, up to 35 ps, and hold repair padded paths between clock gates that the
 # routed tree never needed.
 set setup_margin 5.0
-set hold_margin 5.0
 if {[info exists ::env(ROUTE_ESTIMATES)]} { source $::env(ROUTE_ESTIMATES) }
 estimate_parasitics -global_routing
 foreach corner $corners {

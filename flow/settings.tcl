@@ -51,6 +51,8 @@ set power_layers {M8 M9}
 # HOLD REPAIR
 # Hold repair pads only the ends that miss the margin. A router whose repair also keeps slack in
 # hand at ends that meet it takes the option that stops this from the tool setup.
+set hold_margin 5.0                ;# ps, at the clock tree, route and ECO stages
+set port_hold_margin 10.0          ;# ps more at the input ports, for the views' reading
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 
 # PLACEMENT
