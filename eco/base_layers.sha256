@@ -1,1 +1,1 @@
-b90cf7e1f03ecbd024ee95aa21b159193fe0af3be9a84c64f6641b03dceaa731  build/projector/6_final.def
+b0f15fea2e5eb054e6cfbaace413ffef0d567dad41480918f8831eb5aa959d9c  build/projector/6_final.def

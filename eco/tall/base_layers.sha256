@@ -1,1 +1,1 @@
-548225f3a723cead65174076eaf4bd42abe47e3b90f86cd09f025ed88125d45d  build/projector_tall/6_final.def
+0cd0d46c34fc0cd0038af48c0c9050d3cfd81ef7f55f9dd5cf43987c7447b201  build/projector_tall/6_final.def
