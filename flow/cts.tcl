@@ -76,7 +76,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set core_width [ord::dbu_to_microns [[$block getCoreArea] dx]]
 set scan_column_width [expr {$core_width / $scan_chains}]
-set scan_arrival_step 5.0          ;# ps, well inside the 28 ps from a flop's clock to its QN
 restitch_scan_chains $scan_chains $config_chain $scan_band_height $scan_column_width $scan_arrival_step \
   $results/4_scan_chains.txt
 

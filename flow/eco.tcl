@@ -113,3 +113,55 @@ foreach corner $corners {
   read_spef -corner $corner $results/5_eco.spef
   puts "eco: after $corner setup wns [worst_slack -max -corner $corner] hold wns [worst_slack -min -corner $corner]"
 }
+
+# THRESHOLD VOLTAGE RECOVERY
+# A slot short of power takes SLVT cells back to LVT where every path through them keeps more
+# setup slack than vt_recovery_slack (a setting of the slot), one cell at a time on the extracted
+# layout. Both flavours share footprint and pins, so no wire changes. The clock network, the
+# spares and the flops keep their cells.
+if {$vt_recovery_slack > 0} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match *_ASAP7_75t_SL [$master getName]] || [$master isSequential]} continue
+    if {[string match spare_* [$inst getName]]} continue
+    set lvt [[ord::get_db] findMaster "[string range [$master getName] 0 end-2]L"]
+    if {$lvt eq "NULL"} continue
+    set outputs {}
+    set clocked [string match clk* [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[$net getSigType] eq "CLOCK"} { set clocked 1 }
+      if {[$iterm isOutputSignal]} { lappend outputs "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+    if {$clocked || [llength $outputs] == 0} continue
+    lappend candidates [list [$inst getName] $lvt $outputs]
+  }
+  set swapped 0
+  proc output_slack {outputs} {
+    set worst 1e9
+    foreach pin $outputs {
+      set slack [get_property [get_pins $pin] slack_max]
+      if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+  }
+  foreach candidate $candidates {
+    lassign $candidate name lvt outputs
+    set inst [$block findInst $name]
+    if {[output_slack $outputs] < $vt_recovery_slack} continue
+    set slvt [$inst getMaster]
+    $inst swapMaster $lvt
+    if {[output_slack $outputs] < $vt_recovery_slack} {
+      $inst swapMaster $slvt
+      continue
+    }
+    incr swapped
+  }
+  foreach corner $corners {
+    puts "eco: $swapped of [llength $candidates] SLVT cells to LVT, $corner setup wns [worst_slack -max -corner $corner] hold wns [worst_slack -min -corner $corner]"
+  }
+  write_db $results/5_eco.odb
+  write_def $results/5_eco.def
+}

@@ -53,6 +53,9 @@ set power_layers {M8 M9}
 # hand at ends that meet it takes the option that stops this from the tool setup.
 set hold_margin 5.0                ;# ps, at the clock tree, route and ECO stages
 set port_hold_margin 10.0          ;# ps more at the input ports, for the views' reading
+
+# POWER RECOVERY
+set vt_recovery_slack 0.0          ;# ps of setup slack that an SLVT cell must keep as LVT, 0 for none
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 
 # PLACEMENT
@@ -61,6 +64,7 @@ set place_setup_margin 35.0
 set scan_chains 16
 set config_chain 15               ;# the chain that holds the cfg_clk flops
 set scan_band_height 4.32         ;# 16 rows, for stitching by location
+set scan_arrival_step 5.0          ;# ps, bins of clock arrival when the chains are stitched again
 
 # SPARE CELLS
 # Groups on a grid over the core (a setting of the slot), each with every kind that a metal-only

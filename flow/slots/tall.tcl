@@ -41,12 +41,17 @@ proc brick_control_box {} {
 # Frozen at the released abstract of the slot: flow/pins.tcl places them from pins/tall.map.
 
 # CLOCK TREE
-# With the wide slot's leaf clusters (24 registers within 40 um), 287 ends of functional hold
-# chains sat on branches that share only the trunk, and the layout needed 958 functional hold
-# cells. Larger clusters put more of the registers that talk to each other on one branch (run
-# record Hold cells in release 1.6).
-set sink_cluster_size 32          ;# registers on one leaf buffer
+# On the frozen pins the workload power missed its goal of 84.6 mW. Of the tried clusters, 24
+# registers within 50 um drew the least (run record Power in release 1.7).
+set sink_cluster_size 24          ;# registers on one leaf buffer
 set sink_cluster_diameter 50      ;# um
+
+# SCAN CHAINS AND POWER
+# Arrival bins of 10 ps when the chains are stitched again after the tree, which shortens the
+# scan wire that the flops drive in the functional mode, and SLVT cells with 40 ps of setup
+# slack to spare go back to LVT after the ECO stage.
+set scan_arrival_step 10.0        ;# ps, within the 28 ps from a flop's clock to its QN
+set vt_recovery_slack 40.0        ;# ps
 
 # POWER GRID OFFSETS
 set strap_m6_offset 1.500         ;# clear of the banks' north and south edges
