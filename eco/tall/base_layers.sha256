@@ -1,1 +1,1 @@
-0cd0d46c34fc0cd0038af48c0c9050d3cfd81ef7f55f9dd5cf43987c7447b201  build/projector_tall/6_final.def
+af9ea949e2caa733995874585c5c5a22a5ef62998e37ec9a3d6847d541ea41f8  build/projector_tall/6_final.def
