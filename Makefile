@@ -164,16 +164,16 @@ equiv_reject = python3 scripts/change_gate.py $(BUILD_DIR)/6_final.v $(CHECKS_DI
   if [ $$status -ne 0 ] || ! grep -q '^equivalence: rejected, first difference at $(4) ' <<< "$$out"; then \
     echo "not rejected: $(1)"; exit 1; fi
 
-# The gate behind the output buffer of cfg_rdata[1] becomes its complement's dual, and so does the
-# gate at the data pin of u_lane0.u_tree.total[43] and of one stepper weight bit, two registers
-# that the sign-off's rtl check leaves to random runs.
+# The gate behind the output buffer of cfg_rdata[1] becomes its complement's dual, and the gate at
+# the data pin of u_lane0.u_tree.total[43] and of one stepper weight bit, two registers that the
+# sign-off's rtl check leaves to random runs, becomes its complement.
 check-equiv-final-negative: $(FINAL_DEP)
 	@mkdir -p $(CHECKS_DIR)
 	$(call reference_run,$(BUILD_DIR)/reference.v,$(RTL_FILES)) > $(BUILD_DIR)/reference.log 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/reference.log; exit 1)
 	@$(call equiv_reject,final_output_gate,driver:cfg_rdata[1],--cell NAND2x1_ASAP7_75t_L,cfg_rdata\[1\])
-	@$(call equiv_reject,final_total_gate,driver:u_lane0.u_tree.total[43]$$_DFF_P_/D,--cell XOR2x1_ASAP7_75t_L,.*)
-	@$(call equiv_reject,final_weight_gate,driver:u_lane0.u_stepper.d_weight[51]$$_DFF_P_/D,--cell XOR2x1_ASAP7_75t_L,.*)
+	@$(call equiv_reject,final_total_gate,driver:u_lane0.u_tree.total[43]$$_DFF_P_/D,--complement,.*)
+	@$(call equiv_reject,final_weight_gate,driver:u_lane0.u_stepper.d_weight[51]$$_DFF_P_/D,--complement,.*)
 	@echo "PASS: every negative case was rejected"
 
 # The derivative's floorplan and its checks, in a make of its own for the tall slot

@@ -16,6 +16,10 @@ import sys
 # level interpolates the tables between the points at which they were written.
 GUARD = 1.0
 
+# Setup entries take 2 ps more than the guard. On the tall layout of release 1.7 the writer's
+# setup entries of sum_tready fell 1.7 to 1.9 ps below the block's own paths at SS, at both slews.
+SETUP_EXTRA = 2.0
+
 # Every input setup entry is raised by a tenth of the data slew, at most 12 ps. The writer's setup
 # tables rise less with the data slew than the block's own paths, by up to 8 ps at 100 ps on the
 # heaviest input.
@@ -150,7 +154,7 @@ def main():
             else:
                 factor, offset, name = late, guard, "late output"
         elif kind.startswith("setup_") or kind.startswith("recovery_"):
-            factor, offset, name = 1.0, guard, "setup"
+            factor, offset, name = 1.0, guard + SETUP_EXTRA, "setup"
             if direction == "input":
                 raised += 1
                 group = re.sub(tables, lambda table: raise_with_slew(table.group(1), templates), group)

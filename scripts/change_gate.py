@@ -18,6 +18,10 @@ def instance_span(text, name):
 
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
+
+# The complement of each two-input gate, a cell with the same pins.
+COMPLEMENTS = {"XOR2": "XNOR2x1", "XNOR2": "XOR2x1", "AND2": "NAND2x1", "NAND2": "AND2x2",
+               "OR2": "NOR2x1", "NOR2": "OR2x2"}
 STATEMENT = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
 
@@ -56,6 +60,7 @@ def main():
     parser.add_argument("instance", help="an instance, or driver:NET or driver:INSTANCE/PIN for the gate behind it")
     change = parser.add_mutually_exclusive_group(required=True)
     change.add_argument("--cell", help="new cell of the same pins")
+    change.add_argument("--complement", action="store_true", help="the gate's complement (two-input gates)")
     change.add_argument("--swap", nargs=2, metavar="PIN", help="two input pins that trade nets")
     change.add_argument("--connect", nargs=2, metavar=("PIN", "NET"), help="a pin moved to another net")
     args = parser.parse_args()
@@ -71,6 +76,11 @@ def main():
     statement = text[start:end]
 
     # CHANGE
+    if args.complement:
+        kind = re.match(r"(XNOR2|XOR2|NAND2|AND2|NOR2|OR2)x", cell)
+        if not kind:
+            sys.exit(f"FAIL: {args.instance} ({cell}) has no complement in the table")
+        args.cell = COMPLEMENTS[kind.group(1)] + "_ASAP7_75t_L"
     if args.cell:
         if args.cell == cell:
             sys.exit(f"FAIL: {args.instance} is already {cell}")
