@@ -632,7 +632,8 @@ cannot fail, and what the short README must still carry.
        different well-founded attempts is it listed in a pending row
        narrowed to the slot.
      - ``make check-hold-cells`` and the sign-off's ``goals`` on both final
-       layouts
+       layouts: 269 and 189 functional hold cells, 84.41 and 84.38 mW, no
+       row listed (run records Hold cells and Power in release 1.7)
    * - I3
      - The same-netlist check hashed the wide slot's netlist against itself,
        so in that slot it could not fail.
@@ -661,6 +662,6 @@ cannot fail, and what the short README must still carry.
        1.3 base and that ``--release`` refuses open rows.
      - low
      - The README keeps these limits, the pointer to ``tools/README.rst``
-       and a table of the releases with commit, tag, contents and rebuild
+       and a table of the releases with commit, contents and rebuild
        command. The notes of each release are in the release notes.
      - the README as landed

@@ -170,7 +170,48 @@ A pin change is a change of the contract, never a side effect of a build.
 It takes a new reference abstract and a new map, committed on purpose, new
 views, and a new top-level route to the new pins.
 
-TBD-1.7 slacks
+The top-level check (``make check-toplevel``, ``make SLOT=tall
+check-toplevel``) reads the 1.7 views of each slot at 833 ps and 4 ns and
+times every port at SS and FF. The worst slack of each interface on the
+layouts of release 1.7 (final DEF sha256 b0f15fea... in the wide slot and
+af9ea949... in the tall slot), in the wide slot::
+
+    ===================  ============================================================================  =======  =============  ============  ============
+    Interface            Ports                                                                         Clock    Setup SS (ps)  Hold SS (ps)  Hold FF (ps)
+    ===================  ============================================================================  =======  =============  ============  ============
+    descriptors          ray_tdata[127:96], ray_tdata[94:0], ray_tready, ray_tvalid                    clk      92.7           48.2          16.1
+    sums                 sum_tdata[63:0], sum_tready, sum_tvalid                                       clk      67.9           46.1          17.2
+    brick load           brick_in_tdata[127:0], brick_in_tlast, brick_in_tready, brick_in_tvalid       clk      96.1           32.2          11.1
+    brick unload         brick_out_tdata[127:0], brick_out_tlast, brick_out_tready, brick_out_tvalid   clk      15.1           46.3          16.8
+    register port        cfg_ack, cfg_addr[5:2], cfg_rdata[31:0], cfg_req, cfg_wdata[31:0], cfg_write  cfg_clk  1926.8         33.1          10.4
+    scan chain 15        scan_in[15], scan_out[15]                                                     cfg_clk  2648.7         6.6           3.8
+    scan chains 0 to 14  scan_in[14:0], scan_out[14:0]                                                 clk      265.0          24.4          10.4
+    compute reset        rst_n                                                                         clk      698.4          none          none
+    configuration reset  cfg_rst_n                                                                     cfg_clk  769.5          none          none
+    ===================  ============================================================================  =======  =============  ============  ============
+    done 0
+
+and in the tall slot::
+
+    ===================  ============================================================================  =======  =============  ============  ============
+    Interface            Ports                                                                         Clock    Setup SS (ps)  Hold SS (ps)  Hold FF (ps)
+    ===================  ============================================================================  =======  =============  ============  ============
+    descriptors          ray_tdata[127:96], ray_tdata[94:0], ray_tready, ray_tvalid                    clk      114.2          2.7           0.3
+    sums                 sum_tdata[63:0], sum_tready, sum_tvalid                                       clk      31.5           23.4          18.5
+    brick load           brick_in_tdata[127:0], brick_in_tlast, brick_in_tready, brick_in_tvalid       clk      123.0          27.8          6.7
+    brick unload         brick_out_tdata[127:0], brick_out_tlast, brick_out_tready, brick_out_tvalid   clk      53.3           32.6          13.5
+    register port        cfg_ack, cfg_addr[5:2], cfg_rdata[31:0], cfg_req, cfg_wdata[31:0], cfg_write  cfg_clk  1897.0         41.8          15.7
+    scan chain 15        scan_in[15], scan_out[15]                                                     cfg_clk  2600.6         57.8          23.7
+    scan chains 0 to 14  scan_in[14:0], scan_out[14:0]                                                 clk      164.3          0.8           1.0
+    compute reset        rst_n                                                                         clk      684.2          none          none
+    configuration reset  cfg_rst_n                                                                     cfg_clk  769.2          none          none
+    ===================  ============================================================================  =======  =============  ============  ============
+    done 0
+
+The tall slot's descriptor and scan inputs keep 0.3 and 0.8 ps of hold at the
+top level. The views carry the hand-off's guard, and the input setup entries
+2 ps more than it since release 1.7, so these are the figures that a top level
+built with the views should see.
 
 Hand-off
 --------
@@ -938,7 +979,8 @@ Limits of the hand-off
 * The sign-off DRC ran on sampled windows of the die, 36 of 180 (see the run
   record Whole sign-off runs).
 * The Liberty views carry the block's derates by a scaling of the writer's
-  arcs, with a guard of 1 ps, and raise the input setup with the data slew.
+  arcs, with a guard of 1 ps (3 ps on setup entries from release 1.7), and
+  raise the input setup with the data slew.
   They bound the block at 15 ps and 100 ps input slew and at the
   constraints' loads and four times them. The smallest margin is 0.13 ps, on
   the late arc of ``brick_out_tdata[81]`` at SS with a 15 ps edge, which is

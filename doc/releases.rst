@@ -1,8 +1,8 @@
 Release notes
 =============
 
-The projector engine is released from this repository as tagged commits,
-each built from the RTL in a clean checkout by ``make signoff`` and judged
+The projector engine is released from this repository as commits, each
+built from the RTL in a clean checkout by ``make signoff`` and judged
 by the sign-off. Releases 1.0 to 1.5 are the main line in the wide slot,
 1.6 is the derivative for the tall slot, and 1.7 freezes the pins of both.
 Each release names the run that gave its figures. How to rebuild a release
@@ -25,7 +25,155 @@ before any cell is placed and stops on a port without a row or a row
 without a port. The pin placer no longer runs, so the first global
 placement already sees the pins.
 
-TBD-1.7 table
+.. image:: layout_tall.png
+   :width: 320
+   :alt: Routed tall slot of release 1.7, with the bank rows at the north and south edges
+
+The tall slot in release 1.7 (``make SLOT=tall layout-picture``): 118.530
+by 148.230 um, each lane's bank row at the east end of its outer edge, the
+descriptor and sum pins on the south edge beside the clock corner, the brick
+pins on the east edge and the register and scan ports on the west edge, all
+pins where release 1.6 put them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 1.5 (wide slot)
+     - 1.7 (wide slot)
+     - 1.6 (tall slot)
+     - 1.7 (tall slot)
+   * - outline
+     - 148.176 by 118.530 um
+     - 148.176 by 118.530 um
+     - 118.530 by 148.230 um
+     - 118.530 by 148.230 um
+   * - placed standard cells
+     - 47,349
+     - 45,718
+     - 48,016
+     - 45,671
+   * - logic gates; buffers and inverters; clock tree buffers
+     - 20,170; 11,098; 1,057
+     - 20,177; 10,809; 1,136
+     - 20,169; 11,365; 1,101
+     - 20,265; 10,986; 880
+   * - hold cells: scan links, spare-flop links, bank inputs, port
+       inputs, functional
+     - 2,899: 934, 21, 722, 610, 612
+     - 1,471: 181, 1, 455, 565, 269
+     - 3,256: 1,040, 25, 628, 803, 760
+     - 1,415: 131, 4, 632, 459, 189
+   * - spares (cells; flops; clock gates)
+     - 744; 48; 24, grid of 6 by 4
+     - 744; 48; 24, grid of 6 by 4
+     - 744; 48; 24, grid of 4 by 6
+     - 744; 48; 24, grid of 4 by 6
+   * - routed wire (sign-off)
+     - 518.7 mm
+     - 508.7 mm
+     - 518.4 mm
+     - 554.5 mm
+   * - worst setup (SS) and hold (FF, SS), sign-off
+     - +18.8 ps; +7.3 ps, +23.2 ps
+     - +11.2 ps; +2.8 ps, +17.6 ps
+     - +30.6 ps; +7.4 ps, +22.5 ps
+     - +41.6 ps; +3.7 ps, +20.1 ps
+   * - workload power (typical), outside the banks
+     - 83.66 mW, 28.49 mW
+     - 84.41 mW, 29.25 mW
+     - 84.59 mW, 29.43 mW
+     - 84.38 mW, 29.16 mW
+   * - static IR drop, VDD and VSS
+     - 1.76%, 1.83%
+     - 1.76%, 1.83%
+     - 1.76%, 1.83%
+     - 1.76%, 1.83%
+   * - clock insertion and skew at SS (project check)
+     - 293.1 ps, 36.4 ps
+     - 303.2 ps, 35.3 ps
+     - 296.4 ps, 36.4 ps
+     - 294.2 ps, 36.0 ps
+   * - SLVT share of cells; flops behind clock gates
+     - 5.8%; 97.7%
+     - 8.8%; 97.7%
+     - 9.1%; 97.7%
+     - 4.5%; 97.7%
+   * - global route overflow, tracks: first route; probe at + 0.05; probe
+       at + 0.10
+     - 0; 0; 1
+     - 0; 0; 20
+     - 0; 0; 0
+     - 0; 0; 3
+   * - spare coverage, 32 um bound for every kind
+     - 31.3 um at worst; at least 138 gates and 12 flops a region
+     - 31.3 um at worst (BUFx8); at least 135 gates and 6 flops a region
+     - 28.7 um at worst; at least 115 gates and 10 flops a region
+     - 28.7 um at worst (AO21x1, OA21x2); at least 210 gates and 10 flops
+       a region
+   * - equivalence of the final netlist to the RTL (``make equiv-final``)
+     - EQUIVALENT, 11,381 stores paired
+     - EQUIVALENT, 11,381 stores paired
+     - EQUIVALENT, 11,381 stores paired
+     - EQUIVALENT, 11,381 stores paired
+   * - signal pins away from the slot's released abstract
+     - (the reference)
+     - 0 of 568
+     - (the reference)
+     - 0 of 568
+   * - brick port handshake (``make brick-path``, flow's extraction)
+     - +17.9 ps
+     - +17.6 ps
+     - +24.6 ps
+     - +43.5 ps
+   * - descriptor take into the queues, lane 0 and lane 1 (``make
+       stall-path``)
+     - +83.8 ps, +80.3 ps
+     - +113.9 ps, +90.0 ps
+     - +102.4 ps, +89.8 ps
+     - +40.3 ps, +41.1 ps
+   * - placement (``3_place``): wire length (HPWL) and worst setup slack
+     - 433,954 um, +43.1 ps
+     - 433,508 um, +49.2 ps
+     - 450,687 um, +44.1 ps
+     - 454,846 um, +9.4 ps
+
+The 1.5 and 1.6 figures are those of their release sections. The 1.7
+figures come from the work-tree sign-offs of the 1.7 layouts (final DEF
+sha256 b0f15fea... in the wide slot, af9ea949... in the tall slot) and the
+project's checks on them, which the release run of commit b3563d2 repeated
+(section Release run below). Wire is the sign-off's routed length, the
+placement figures are the flow's own at the end of the placement stage, and
+the brick and stall paths are the flow's own extraction at SS.
+
+Figures that moved the wrong way, with their cause:
+
+* Wide slot, setup at SS +18.8 to +11.2 ps. The worst path is still
+  ``brick_out_tready`` to ``u_brick_port.buffer_count[2]``. Its hold cell
+  is now an HB2xp67 of 41 ps at SS, where 1.5 had a BUFx2 of 23 ps, because
+  the input ports get 10 ps more hold margin in the layout stages (run record
+  Hold cells in release 1.7).
+* Hold at FF, +7.3 to +2.8 ps (wide) and +7.4 to +3.7 ps (tall), and at SS
+  in the wide slot. The hold repairs pad an end only up to the margin of 5
+  ps, and the sign-off reads 1.5 to 2.5 ps less than the flow at these ends.
+* Wide slot, workload power +0.75 mW (84.41 mW, the goal of 84.6 mW met by
+  0.19 mW). The clock network draws 0.73 mW more (6.43 against 5.70 mW),
+  with 79 more clock buffers and 10.1 ps more insertion on the new
+  placement; the tree was not traced further.
+* Wide slot, SLVT share 5.8% to 8.8%, and the probe at + 0.10 (recorded,
+  not a bar) from 1 to 20 tracks. Not traced.
+* Tall slot, routed wire +36 mm, most of it scan wire (217.2 mm against
+  171.7 mm and 44.6 mm of hold-cell nets in 1.6): the chains are stitched
+  again on the new tree (run record Power in release 1.7). The probe at
+  + 0.10 reads 3 tracks against 0.
+* Tall slot, the descriptor take into the queues, +102.4 and +89.8 ps to
+  +40.3 and +41.1 ps. The threshold-voltage recovery takes SLVT cells back
+  to LVT wherever 40 ps of setup slack remain, so paths with more slack than
+  that give it up; the sign-off's setup at SS is +41.6 ps.
+* Tall slot, worst setup slack at placement +44.1 to +9.4 ps, on one path
+  inside lane 0's bank 3 multiplier (the next at +39.6 ps), which the clock
+  tree stage's repair closes.
 
 What changed (integration notes, section Pin freeze (release 1.7); design
 review, findings I1 to I5):
@@ -46,8 +194,15 @@ review, findings I1 to I5):
   slot. Its negative renames a gate in each slot.
 * The metal-only ECO stage stops when the wires of any clock net changed,
   and ``check-eco-clock-negative`` makes it stop once.
-* CI runs the pin map check and the floorplan check's negative cases for
-  both slots.
+* CI runs the pin map check, the same-netlist check and the floorplan
+  check's negative cases for both slots.
+* The three hold repairs pad only the ends that miss the margin of 5 ps, and
+  the input ports get 10 ps more in the layout stages alone (run record Hold
+  cells in release 1.7).
+* The tall slot's leaf clusters hold 24 registers within 50 um, its scan
+  chains are stitched again in arrival bins of 10 ps, and its SLVT cells
+  with 40 ps of setup slack go back to LVT after the ECO stage (run record
+  Power in release 1.7). The wide slot's settings are those of 1.5.
 
 Release 1.6
 -----------
@@ -78,14 +233,8 @@ tree: SIGNOFF OPEN with 27 checks passed and the two ``tool:`` rows open,
 ``frozen`` 10 of 10, 13 nets routed again, no cell and no clock wire moved
 (run record Metal-only ECO rehearsal).
 
-.. image:: layout_tall.png
-   :width: 320
-   :alt: Routed derivative for the tall slot, with the bank rows at the north and south edges
-
-The derivative in the tall slot (``make SLOT=tall layout-picture``): 118.530
-by 148.230 um, each lane's bank row at the east end of its outer edge, the
-descriptor and sum pins on the south edge beside the clock corner, the brick
-pins on the east edge and the register and scan ports on the west edge.
+The derivative's floorplan is kept in release 1.7, whose picture of the
+tall slot is shown there.
 
 What changed:
 

@@ -368,3 +368,63 @@ patch, and rejected the tall base with ``spare_c2r1_invx2_0`` moved by a
 site. The scan-link message is matched as any hold cell on a ray queue
 link; ``make check-metal-eco-negative`` on the 1.5 base still names
 ``hold7370``.
+
+Release 1.7: both slots on their new bases
+------------------------------------------
+
+The 1.7 layouts are new base layers (``eco/base_layers.sha256``, final DEF
+sha256 b0f15fea..., and ``eco/tall/base_layers.sha256``, af9ea949...). The
+rehearsal patches are unchanged, and both applied to the new bases, since
+they name synthesis nets, port buffer nets and spare groups that every build
+gives the same names. The scan-link refusal cases name a hold cell on a ray
+queue link of each base (``hold7462`` wide, ``hold7775`` tall).
+
+From 1.7 the ECO stage stops when the wires of any clock net changed, before
+it writes the ECO database, because the sign-off's ``[frozen]`` table
+compares the clock tree's cells, places and sinks and the layers V7 to M9,
+while clock nets route on M4 to M7. ``make check-eco-clock-negative`` blocks
+a stretch of one leaf clock net's route, so that the router must move it, and
+the stage must stop::
+
+    eco: rerouted clock net clknet_leaf_0__11831_
+    eco: stopped: wires changed on 1 clock nets (first clknet_leaf_0__11831_), no ECO database written, layout kept as build/eco/rehearsal/checks/6_rejected.def
+    PASS: the rerouted clock net stopped the stage
+
+``make eco-rehearsal SIGNOFF_FLAGS=--record`` in each slot, in the work tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Wide slot
+     - Tall slot
+   * - sign-off of the ECO layout
+     - SIGNOFF OPEN, 27 passed, the two tool rows open
+     - SIGNOFF OPEN, 27 passed, the two tool rows open
+   * - ``frozen``
+     - 10 of 10
+     - 10 of 10
+   * - nets routed again: patch, clock, other
+     - 13, 0, 3
+     - 13, 0, 1
+   * - routing check violations
+     - 0
+     - 0
+   * - setup SS and hold FF before and after (flow)
+     - +17.58 and +5.12 ps, unchanged
+     - +29.89 and +5.21 ps, +29.89 and +5.21 ps
+   * - least setup slack at a moved load (``_71447_`` B)
+     - 92.7 ps
+     - 85.2 ps
+   * - BUFx4 left within 32 um of every point
+     - no, 37.70 um at (2.1, 71.2)
+     - no, 37.66 um at (2.1, 38.2)
+
+The project's checks on both ECO folders passed (clock tree, final floorplan
+and pins, top-level ports at SS and FF, view bounds, view pins, spares
+against the base, spare flops in shift mode, headroom probe). As in 1.6, the
+spares left after the patch miss the bound for the 4x buffer at the west
+edge, which the spare check reports on an ECO layout without failing it.
+The wide rehearsal ran before the views' setup entries took 2 ps more
+(commit f061df3), the tall one after it.

@@ -125,13 +125,26 @@ Attempts
 
 3. The three hold repairs (clock tree, route and ECO stages) pad only the ends that miss the
    margin (``HOLD_REPAIR_OPTIONS``, ``tools/README.rst``). Margins, delay cells and stages are
-   unchanged, and so are the leaf clusters of both slots.
+   unchanged, and so are the leaf clusters of both slots. This took the functional cells to
+   191 (wide) and 152 (tall), but the sign-off of the wide layout then read +5.6 ps of setup
+   and +2.3 ps of hold at FF, the top-level check on its views missed hold at ``scan_in[6]``
+   and ``scan_in[9]`` by 2.4 and 1.2 ps at FF, and the headroom probe left 1 track on M2.
+
+The top-level check times each port from the clock reference of the views, the register at
+the mean arrival of the final tree, with the hand-off's derates and guard, and it read the
+ports' hold up to 10 ps below the flow's own timing. The in-hand padding had covered that. A
+hold margin of 8 or 10 ps everywhere still missed at the tall slot's descriptor inputs (by 0.6
+and 0.1 ps at FF) and took the wide slot's setup at SS to +4.0 ps in the flow. The release
+keeps the margin of 5 ps and asks 10 ps more at the input ports alone: the clock tree, route
+and ECO stages set ``port_hold_guard`` (``port_hold_margin`` in the settings), which the port
+constraints read as a negative minimum input delay. The sign-off, the reports of the finish
+stage and the views read the constraints without it.
 
 Results
 -------
 
-The fix is the release's flow. Its layouts are those of the release; the figures are those of
-``make hold-cells`` and the finish stage's slacks.
+The release's flow has both changes (attempt 3 and the port guard). The figures are those of
+``make hold-cells`` and the finish stage's slacks, on the layouts of commit 90d87d1.
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +157,9 @@ The fix is the release's flow. Its layouts are those of the release; the figures
      - tall, fix
    * - scan links
      - 998
-     - 165
+     - 181
      - 986
-     - 168
+     - 160
    * - spare-flop scan links
      - 20
      - 1
@@ -154,37 +167,47 @@ The fix is the release's flow. Its layouts are those of the release; the figures
      - 5
    * - bank inputs
      - 664
-     - 443
+     - 455
      - 666
-     - 395
+     - 380
    * - port inputs
      - 716
-     - 461
+     - 565
      - 681
-     - 470
+     - 518
    * - functional
      - 1,077
-     - 191
+     - 269
      - 945
-     - 152
+     - 175
    * - all
      - 3,475
-     - 1,261
+     - 1,471
      - 3,304
-     - 1,190
+     - 1,238
    * - setup WNS at SS
      - +21.0 ps
-     - +13.1 ps
+     - +17.6 ps
      - +44.0 ps
-     - +42.2 ps
+     - +34.7 ps
    * - hold WNS at FF and SS
      - +8.7, +25.0 ps
-     - +4.7, +15.5 ps
+     - +5.1, +18.3 ps
      - +3.7, +24.1 ps
-     - +4.9, +12.8 ps
+     - +4.4, +14.3 ps
+   * - top-level check, worst port hold at FF
+     - not run
+     - +3.8 ps (``scan_in[15]``)
+     - not run
+     - +6.7 ps (descriptors)
+   * - headroom probe (+ 0.05)
+     - not run
+     - no overflow
+     - not run
+     - no overflow
 
-The worst hold slack at FF now sits just under the 5 ps margin in both slots, since every end
-is padded to the margin on the ECO stage's parasitics and no further. The sign-off's hold check
+The worst hold slack at FF now sits near the 5 ps margin in both slots, since every end is
+padded to the margin on the ECO stage's parasitics and no further. The sign-off's hold check
 includes the 8 ps of uncertainty of the constraints and judges the result (run record Release
 1.7). The leaf cluster setting of each slot stays as it was, and the functional count is no
 longer near the bound in either slot.

@@ -379,3 +379,30 @@ records beside this file give the cause and the fix.
      - 0 at the first route, 0 after the repair, probe 0 (0 at + 0.10)
      - 0 router, 0 deck
      - 17,570 um2, 63.4%
+   * - 1.7 first layouts on the frozen pins, before the hold repair change
+       (Hold cells in release 1.7)
+     - finish; 1,077 (wide) and 945 (tall) functional hold cells
+     - +21.0, +44.0
+     - 0
+     - +8.7, +3.7
+     - 0 at the first route and after the repair
+     - not run
+     - 17,563 and 17,570 um2
+   * - 1.7 wide slot, hold repair of missed ends and port guard (Release 1.7)
+     - sign-off, open only the two tool rows; 269 functional hold cells
+     - +11.2 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0 at the first route, 0 after the repair, probe 0 (20 at + 0.10)
+     - 0 router, 0 deck
+     - 17,563 um2
+   * - 1.7 tall slot, leaf clusters of 24 within 50 um, 10 ps scan bins,
+       threshold-voltage recovery at 40 ps (Power in release 1.7, Release 1.7)
+     - sign-off, open only the two tool rows; 189 functional hold cells;
+       84.38 mW
+     - +41.6 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 0 at the first route, 0 after the repair, probe 0 (3 at + 0.10)
+     - 0 router, 0 deck
+     - 17,570 um2

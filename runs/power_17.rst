@@ -107,9 +107,9 @@ that of the sign-off's ``power`` check alone (``--only power``) on its layout. F
    at 50 and 100 percent, after the setup repair). It changed no cell, and both runs gave the
    same layout; their power was not run, and the change was not kept.
 3. Coarser arrival bins for the restitch. With 10 ps the scan wire fell to 213.2 mm and the
-   flops drew 0.21 mW less. A bin stays well inside the 28 ps from a flop's clock to its QN, and
-   the scan-link hold cells rose only from 160 to 176. 15 ps gave longer chains again (215.4
-   mm), because fewer bins meant longer runs across the column.
+   flops drew 0.21 mW less. A bin stays well inside the 28 ps from a flop's clock to its QN; on
+   the release layout the scan links hold 131 hold cells, against 160 with bins of 5 ps. 15 ps
+   gave more scan wire again (215.4 mm); why was not traced.
 4. Threshold-voltage recovery after the ECO stage (``vt_recovery_slack``). Every SLVT cell off
    the clock network, the flops and the spares goes back to its LVT twin, one cell at a time on
    the extracted layout, where all paths through it keep at least 40 ps of setup slack at SS.
