@@ -1252,7 +1252,11 @@ The first layouts on the frozen pins needed 1,077 (wide) and 945 (tall)
 functional hold cells. The hold repair of each stage had also padded ends
 that met the margin narrowly, and every later stage kept those cells (run
 record Hold cells in release 1.7). The three hold repairs now pad only the
-ends that miss the margin of 5 ps.
+ends that miss the margin of 5 ps, and ask 10 ps more at the input ports,
+because the top level reads their hold through the views. The tall slot then
+drew 84.92 mW; its leaf clusters (24 registers within 50 um), scan arrival
+bins of 10 ps and a return of SLVT cells with 40 ps of setup slack to LVT
+bring it to 84.38 mW (run record Power in release 1.7).
 
 The rebuilt layouts are new ECO bases with new hash files, and the
 metal-only ECO stage is rehearsed again on each. The sign-off's ``[frozen]``
