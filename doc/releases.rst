@@ -139,11 +139,18 @@ pins where release 1.6 put them.
      - 450,687 um, +44.1 ps
      - 454,846 um, +9.4 ps
 
+Release 1.7 is commit b3563d2. A fresh clone of it beside the locked
+limits, with empty build and home folders, ran ``make signoff`` in 57 min 25
+s, exit 0: both slots SIGNOFF OPEN with 28 checks passed and only the two
+``tool:`` rows open, both final DEFs equal to the work-tree layouts, and every
+project check passed. CI on a clean clone of the same commit passed its 6
+steps in 19 min 42 s.
+
 The 1.5 and 1.6 figures are those of their release sections. The 1.7
 figures come from the work-tree sign-offs of the 1.7 layouts (final DEF
 sha256 b0f15fea... in the wide slot, af9ea949... in the tall slot) and the
 project's checks on them, which the release run of commit b3563d2 repeated
-(section Release run below). Wire is the sign-off's routed length, the
+(run record Release 1.7, section Release run). Wire is the sign-off's routed length, the
 placement figures are the flow's own at the end of the placement stage, and
 the brick and stall paths are the flow's own extraction at SS.
 

@@ -252,7 +252,21 @@ rehearsal, section Release 1.7).
 Release run
 -----------
 
-RELEASE-RUN
+A fresh clone of commit b3563d2 beside the locked limits (``/work/rel17``),
+with an empty build folder and an empty home folder, ran ``make signoff`` in
+57 min 25 s, exit 0. It built both slots from the RTL and signed them off,
+each in its own folders:
+
+* wide slot: final DEF sha256 b0f15fea..., the work-tree layout byte for
+  byte; SIGNOFF OPEN, 28 passed (rebuilt 5 of 5, goals 5 of 5, record 19 of
+  19), open only ``equiv`` and ``constrained`` under their ``tool:`` rows
+* tall slot: final DEF sha256 af9ea949..., the work-tree layout byte for
+  byte; SIGNOFF OPEN, 28 passed (rebuilt 5 of 5, goals 5 of 5 with 84.385
+  mW, record 19 of 19), open only the same two rows
+
+Every project check and negative case of ``make signoff`` passed in both
+slots, with the figures of the sections above. CI (``.ci/run``) on a clean
+clone of b3563d2 with an empty home folder passed its 6 steps in 19 min 42 s.
 
 What was not run
 ----------------
