@@ -290,7 +290,7 @@ CHECK_MAKE = $(MAKE)
 SIGNOFF_CHECKS := own-checks check-clock-tree check-floorplan check-floorplan-negative \
   check-floorplan-final check-floorplan-final-negative check-toplevel check-toplevel-negative \
   check-view-bounds check-view-bounds-negative check-spares check-spares-negative \
-  check-spare-shift check-spare-shift-negative headroom-probe headroom-wide \
+  headroom-probe headroom-wide \
   equiv-final check-equiv-final-negative check-metal-eco-negative check-eco-base-negative \
   check-hold-cells check-hold-cells-negative stall-path brick-path check-pin-map check-pin-map-negative \
   check-view-pins check-view-pins-negative check-same-netlist check-same-netlist-negative \

@@ -785,11 +785,13 @@ small change, and the grid puts at least two groups in every region:
      - flip-flops, on the scan chains
    * - ICGx1
      - 1
-     - the flops' clock gate, enable tied low
+     - the flops' clock gate, enable tied high
+   * - TIEHIx1
+     - 1
+     - the gate's enable and the flops' D inputs (from release 1.7.1)
    * - TIELOx1
-     - 5
-     - one for the flops and the gate's enable, four for the gate inputs
-       (at most 12 inputs each)
+     - 4
+     - the gate inputs (at most 12 inputs each)
 
 A group holds 23 gates, 2 flops, a clock gate and 5 tie cells, 31 cells in
 four rows about 4 um wide. The grid has 6 columns and 4 rows over the core,
@@ -924,9 +926,11 @@ a module. The flow's rules for them:
   legalization, buffer removal or ECO sizes, buffers, moves or removes
   them; the tree stage's removal of dead buffers skips spare cells.
 * Spare flops are sinks of the tree behind their group's clock gate, whose
-  enable is tied low and whose test enable is ``scan_en``, so using one
-  later changes no cell, place or sink of the clock tree. Their D inputs
-  are tied. They are stitched into the chains with the other flops, so the
+  test enable is ``scan_en`` and whose enable is tied high, so they are
+  clocked in every mode and using one later changes no cell, place or sink
+  of the clock tree. Their D inputs are tied high with the enable. Up to
+  release 1.7 the enable was tied low, which stopped the spares' clock in
+  the functional mode. They are stitched into the chains with the other flops, so the
   chain rules hold and shift tests them. They and their gate stay free of
   dont_touch until the tree is built, since the tree builder will not
   connect a dont_touch sink, and are dont_touch from the end of the tree
@@ -937,12 +941,16 @@ a module. The flow's rules for them:
   A flop's scan input and the clock gate's clock pin are set by the tree
   stage and are checked for their kind of source only.
 
-Two sign-off checks cannot take the spare flops (see ``signoff/pending``).
-The equivalence leaves the next state of those whose output feeds a
-functional flop's scan input undecided (15 in release 1.3, 19 in 1.5), and
-the timing gives them no clock in shift mode, although there ``scan_en``
-opens their gate. ``make equiv-final`` (from 1.5) and ``make
-check-spare-shift`` stand in.
+Up to release 1.7, with the enable tied low, two sign-off checks left the
+spare flops open. The equivalence left the next state of those whose output
+feeds a functional flop's scan input undecided (15 in release 1.3, 19 in
+1.5, 16 and 13 in the two slots of 1.7), and the timing gave them no clock,
+so the scan inputs after them read as unconstrained in both modes. In the
+functional mode that was the design's miss, since ``scan_en`` at 0 and an
+enable tied low keep the gate's latch closed. From release 1.7.1 the enable
+is tied high: the timing clocks the spares in both modes, the equivalence
+decides them (their next state is the tied D), and neither check has a
+pending row.
 
 Saturation status (release 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -966,10 +974,13 @@ The flags are sticky themselves, and the register port holds no bit of its
 own, for two reasons:
 
 * Each spare flop sits behind its group's clock gate, whose enable the
-  change drives, and the library has no tie-high cell. Flops that share a
-  gate must share a functional enable, so each flag takes a group of its
-  own: its gate opens for the bank's clamped write, the reset or a clear.
-  The second flop of each of those eight groups counts as used.
+  change drives. Flops that share a gate must share a functional enable,
+  so each flag takes a group of its own: its gate opens for the bank's
+  clamped write, the reset or a clear. The second flop of each of those
+  eight groups counts as used. This section said at release 1.4 that the
+  library has no tie-high cell. It has one (TIEHIx1, in the LVT LEF and
+  Liberty), and from release 1.7.1 it holds the enables of the unused
+  spare gates.
 * In trials of the sign-off's logic checks on the patched netlist, a
   sticky bit in the register port, set from the eight new flags, was left
   without a partner in both the comparison with synthesis and the one with

@@ -130,7 +130,7 @@ ECO_LAYOUT = BUILD_DIR=$(ECO_DIR) FINAL_DEP=$(METAL_ECO_STAMP) FINAL_GDS_DEP=$(M
   SPARE_PATCH=$(ECO_PATCH) SPARE_START=$(BASE_DIR)/6_final.def
 ECO_LAYOUT_CHECKS := own-checks check-clock-tree check-floorplan-final check-floorplan-final-negative \
   check-toplevel check-toplevel-negative check-view-bounds check-view-bounds-negative \
-  check-spares check-spares-negative check-spare-shift check-spare-shift-negative headroom-report \
+  check-spares check-spares-negative headroom-report \
   check-view-pins check-view-pins-negative
 
 .PHONY: eco-views eco-checks

@@ -367,9 +367,9 @@ proc order_by_leaf {flops leaf_mean fine_position arrival_step} {
   return [lmap entry $keyed {lindex $entry 3}]
 }
 
-# A chain that ends on a spare flop leaves its scan output behind a flop that the sign-off's
-# timing sees unclocked, so spares at the end of a chain move in front of its last functional
-# flop, or in front of the synchronizer pair that ends it.
+# A chain ends on a functional flop, so that a metal-only change that takes a spare flop never
+# moves a scan output: spares at the end of a chain move in front of its last functional flop,
+# or in front of the synchronizer pair that ends it.
 proc spares_off_end {flops} {
   set tail {}
   while {[llength $flops] && [string match spare_* [[lindex $flops end] getName]]} {

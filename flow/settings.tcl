@@ -74,7 +74,8 @@ set spare_gates {INVx2 4 NAND2x1 3 NOR2x1 3 AND2x2 2 OR2x2 2 AO22x1 2 OA22x2 1 A
 set spare_flops 2
 set spare_flop_master SDFHx1
 set spare_clock_gate_master ICGx1
-set spare_tie_master TIELOx1
+set spare_tie_master TIELOx1      ;# the gates' inputs
+set spare_enable_tie_master TIEHIx1 ;# the clock gate's enable and the flops' data inputs
 set spare_tie_fanout 12           ;# inputs on one tie cell
 set spare_group_rows 4
 set spare_bound 32.0              ;# um, as a wire runs, from any point of the core to a spare of each kind

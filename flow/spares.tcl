@@ -1,8 +1,12 @@
 # SPARE CELLS
 # Spare groups are created after the first global placement, ahead of the scan stitch, so that
 # their flops join the chains. Gates are tied low, have open outputs and are dont_touch and FIRM
-# from here on. Flops and their clock gate stay free of dont_touch until the clock tree is built,
-# because the tree builder will not connect a dont_touch sink; spare_hold_clock sets it then.
+# from here on. The first tie of a group is a tie-high cell: it holds the clock gate's enable
+# high, so the group's flops are clocked in every mode and the scan inputs after them are timed,
+# and it holds the flops' data inputs. A metal-only change that uses a flop cuts the enable and
+# the data input from that tie and drives them. Flops and their clock gate stay free of
+# dont_touch until the clock tree is built, because the tree builder will not connect a
+# dont_touch sink; spare_hold_clock sets it then.
 
 proc spare_name {column row kind index} {
   return [format "spare_c%dr%d_%s_%d" $column $row [string tolower $kind] $index]
@@ -18,7 +22,8 @@ proc spare_master {kind} {
 # Every cell of one group, widest first, as {kind index} pairs.
 proc spare_group_cells {} {
   global spare_gates spare_flops spare_flop_master spare_clock_gate_master spare_tie_master spare_tie_fanout
-  set cells [list [list $spare_clock_gate_master 0]]
+  global spare_enable_tie_master
+  set cells [list [list $spare_clock_gate_master 0] [list $spare_enable_tie_master 0]]
   for {set index 0} {$index < $spare_flops} {incr index} { lappend cells [list $spare_flop_master $index] }
   set inputs 0
   foreach {kind count} $spare_gates {
@@ -32,7 +37,7 @@ proc spare_group_cells {} {
     }
   }
   set ties [expr {int(ceil(double($inputs) / $spare_tie_fanout)) + 1}]
-  for {set index 0} {$index < $ties} {incr index} { lappend cells [list $spare_tie_master $index] }
+  for {set index 1} {$index < $ties} {incr index} { lappend cells [list $spare_tie_master $index] }
   return [lsort -decreasing -command {apply {{a b} {
     expr {[[spare_master [lindex $a 0]] getWidth] - [[spare_master [lindex $b 0]] getWidth]}
   }}} $cells]
@@ -101,7 +106,7 @@ proc spare_group_origin {block x y width height keepouts} {
 
 proc create_spares {} {
   global spare_columns spare_rows spare_group_rows macro_halo spare_tie_master spare_tie_fanout
-  global spare_flop_master spare_clock_gate_master
+  global spare_flop_master spare_clock_gate_master spare_enable_tie_master
   set db [ord::get_db]
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -143,7 +148,7 @@ proc create_spares {} {
 
       # NETS
       set tie_nets {}
-      set ties [llength [lsearch -all -index 0 $cells $spare_tie_master]]
+      set ties [expr {[llength [lsearch -all -index 0 $cells $spare_tie_master]] + 1}]
       for {set index 0} {$index < $ties} {incr index} {
         lappend tie_nets [odb::dbNet_create $block [spare_name $column $row tie $index]]
       }
@@ -177,6 +182,8 @@ proc create_spares {} {
         # CONNECTIONS
         if {$kind eq $spare_tie_master} {
           [$inst findITerm L] connect [lindex $tie_nets $index]
+        } elseif {$kind eq $spare_enable_tie_master} {
+          [$inst findITerm H] connect [lindex $tie_nets 0]
         } elseif {$kind eq $spare_clock_gate_master} {
           [$inst findITerm CLK] connect $clock_net
           [$inst findITerm ENA] connect [lindex $tie_nets 0]

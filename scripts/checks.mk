@@ -53,14 +53,18 @@ check-spares: $(FINAL_DEP)
 	exit $$status
 
 # Group c3r0, beside lane 0's bank 0, left out must break the distance bound, and a gate moved by
-# 20 sites must show. An inner group such as c1r1 can go without breaking the bound, which the
-# points beside the bank columns set. On an ECO layout, a patch that leaves out the lines of its
+# 20 sites must show, as must a spare clock gate whose enable is moved onto a tie-low cell. An
+# inner group such as c1r1 can go without breaking the bound, which the points beside the bank
+# columns set. On an ECO layout, a patch that leaves out the lines of its
 # first spare must fail the comparison, and so must a patch line that cannot be read.
 check-spares-negative: $(FINAL_DEP)
 	@mkdir -p $(CHECKS_DIR)
 	@$(call expect_fail,python3 scripts/spare_sites.py --remove-group c3r0 $(BUILD_DIR)/6_final.def,^FAIL: .* more than)
 	@python3 scripts/move_macro.py $(BUILD_DIR)/6_final.def spare_c2r2_nand2x1_0 1.08 0 $(CHECKS_DIR)/spare_moved.def > /dev/null
 	@$(call expect_fail,python3 scripts/spare_compare.py $(spare_patch_args) $(SPARE_START) $(CHECKS_DIR)/spare_moved.def,^FAIL: spare_c2r2_nand2x1_0: x )
+	@sed -e '/^ *- spare_c0r0_tie_0 /s/ ( spare_c0r0_icgx1_0 ENA )//' -e 's/^\( *- spare_c0r0_tie_1 \)/\1( spare_c0r0_icgx1_0 ENA ) /' \
+	  $(BUILD_DIR)/6_final.def > $(CHECKS_DIR)/spare_enable_low.def
+	@$(call expect_fail,python3 scripts/spare_compare.py $(spare_patch_args) $(SPARE_START) $(CHECKS_DIR)/spare_enable_low.def,^FAIL: .*spare_c0r0_icgx1_0/ENA: driven by spare_c0r0_tielox1_1/L)
 ifneq ($(SPARE_PATCH),)
 	@spare=$$(grep -o -m1 'spare_c[0-9]*r[0-9]*_[a-z0-9]*_[0-9]*/' $(SPARE_PATCH)); \
 	  grep -v "$$spare" $(SPARE_PATCH) > $(CHECKS_DIR)/spare_partial.patch; \
@@ -70,15 +74,3 @@ ifneq ($(SPARE_PATCH),)
 endif
 	@echo "PASS: every negative case was rejected"
 
-# Spare flops in shift mode, and the scan inputs that they feed; the negative case closes the
-# spare clock gates by holding scan_en at 0.
-spare_shift = CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_SPEF=$(BUILD_DIR)/6_final.spef SHIFT_SCAN_EN=$(1) \
-  $(call pnr_run,scripts/spare_shift.tcl,$(BUILD_DIR)/spare_shift_$(1).log)
-
-.PHONY: check-spare-shift check-spare-shift-negative
-check-spare-shift: $(FINAL_DEP)
-	$(call spare_shift,1) | grep -E '^(PASS|FAIL)'
-
-check-spare-shift-negative: $(FINAL_DEP)
-	@$(call expect_fail,$(call spare_shift,0),^FAIL spare shift: spare_.* has no clock)
-	@echo "PASS: every negative case was rejected"

@@ -46,10 +46,8 @@ if {[catch {read_spef $::env(CHECK_SPEF)} message]} {
 }
 set_propagated_clock [all_clocks]
 
-# The spare flops sit behind clock gates whose enables are tied low, so in the functional mode they
-# get no clock. scan_en at 1 opens those gates through their test enables, as a later change that
-# uses a spare flop will, and leaves the arrival at every other sink as it is.
-set_case_analysis 1 [get_ports scan_en]
+# The functional mode, with scan_en held at 0 as the constraints hold it: the spare flops' clock
+# gates have their enables tied high, so the spare flops are sinks like any other register.
 
 # CLOCK PINS
 # Every bank's read and write clock pin counts, and every register clock pin of clk. Clock gates

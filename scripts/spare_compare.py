@@ -70,6 +70,7 @@ class Spares:
         flop = self.settings["spare_flop_master"].lower()
         clock_gate = self.settings["spare_clock_gate_master"].lower()
         tie = self.settings["spare_tie_master"].lower()
+        enable_tie = self.settings["spare_enable_tie_master"].lower()
         layout = self.layout
         for name, cell in sorted(self.cells.items()):
             match = SPARE.match(name)
@@ -82,7 +83,7 @@ class Spares:
             if cell.master not in self.macros:
                 self.problem(f"{name}: no LEF for {cell.master}")
                 continue
-            if kind not in (flop, clock_gate, tie):
+            if kind not in (flop, clock_gate, tie, enable_tie):
                 for pin in sorted(set(self.macros[cell.master][2]) - set(def_layout.input_pins(cell.master, self.macros))):
                     if (name, pin) in layout.net_of and (name, pin) not in self.patched:
                         self.problem(f"{name}/{pin}: on net {layout.net_of[(name, pin)]}, not open")
@@ -130,10 +131,14 @@ class Spares:
                 else:
                     source = trace(layout, net, ("buffer", "inverter"))
                     driver = source and source[0]
-                    first = f"spare_{group}_{tie}_0"
-                    if (source is None or driver is None or source[2]
-                            or not driver.startswith(f"spare_{group}_{tie}_")
-                            or (pin in ("D", "ENA") and driver != first)):
+                    # The clock gate's enable and the flops' data inputs are held by the group's
+                    # tie-high cell, every other input by one of its tie-low cells.
+                    first = f"spare_{group}_{enable_tie}_0"
+                    if pin in ("D", "ENA"):
+                        wrong = driver != first
+                    else:
+                        wrong = driver is None or not driver.startswith(f"spare_{group}_{tie}_")
+                    if source is None or driver is None or source[2] or wrong:
                         wanted = first if pin in ("D", "ENA") else f"a {tie} of group {group}"
                         self.problem(f"{name}/{pin}: driven by {describe(source)}, not {wanted}")
                 self.sources[(name, pin)] = describe(source)
@@ -143,6 +148,7 @@ class Spares:
         suffix = self.settings["spare_suffix"]
         words = self.settings["spare_gates"].split()
         expected = collections.Counter()
+        first_index = collections.Counter()
         inputs = 0
         for kind, count in zip(words[0::2], words[1::2]):
             expected[kind.lower()] = int(count)
@@ -153,8 +159,11 @@ class Spares:
             inputs += int(count) * len(def_layout.input_pins(master, self.macros))
         expected[self.settings["spare_flop_master"].lower()] = int(self.settings["spare_flops"])
         expected[self.settings["spare_clock_gate_master"].lower()] = 1
+        # One tie-high cell (index 0) for the enable and the data inputs, tie-low cells from 1 on.
         ties = math.ceil(inputs / int(self.settings["spare_tie_fanout"])) + 1
+        expected[self.settings["spare_enable_tie_master"].lower()] = 1
         expected[self.settings["spare_tie_master"].lower()] = ties
+        first_index[self.settings["spare_tie_master"].lower()] = 1
 
         found = collections.defaultdict(lambda: collections.defaultdict(set))
         for name in self.cells:
@@ -172,9 +181,10 @@ class Spares:
                 continue
             for kind in sorted(set(kinds) | set(expected)):
                 indexes = kinds.get(kind, set())
-                if indexes != set(range(expected[kind])):
+                wanted_indexes = set(range(first_index[kind], expected[kind]))
+                if indexes != wanted_indexes:
                     self.problem(f"group c{column}r{row}: {kind} {len(indexes)} cells "
-                                 f"(indexes {sorted(indexes)}), {expected[kind]} expected")
+                                 f"(indexes {sorted(indexes)}), {len(wanted_indexes)} expected")
         return len(wanted), sum(expected.values())
 
 
@@ -220,7 +230,8 @@ def main():
                             if command != "create_net" and inst.startswith("spare_"))
         settings = def_layout.read_settings(SETTINGS, (
             "spare_columns", "spare_rows", "spare_gates", "spare_flops", "spare_flop_master",
-            "spare_clock_gate_master", "spare_tie_master", "spare_tie_fanout", "spare_suffix"))
+            "spare_clock_gate_master", "spare_tie_master", "spare_enable_tie_master", "spare_tie_fanout",
+            "spare_suffix"))
         macros = def_layout.read_lef(def_layout.platform_file(STANDARD_LEFS))
         placed = Spares(args.first, settings, macros)
         final = Spares(args.second, settings, macros, patched)

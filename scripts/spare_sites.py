@@ -66,7 +66,7 @@ def main():
 
     try:
         settings = def_layout.read_settings(SETTINGS, (
-            "spare_gates", "spare_flop_master", "spare_clock_gate_master", "spare_tie_master",
+            "spare_gates", "spare_flop_master", "spare_clock_gate_master", "spare_tie_master", "spare_enable_tie_master",
             "spare_bound", "spare_suffix", "macro_halo"))
         bound = float(settings["spare_bound"])
         halo = float(settings["macro_halo"])
@@ -86,7 +86,8 @@ def main():
     words = settings["spare_gates"].split()
     gate_kinds = [words[index] for index in range(0, len(words), 2)]
     flop_kind = settings["spare_flop_master"]
-    kinds = gate_kinds + [flop_kind, settings["spare_clock_gate_master"], settings["spare_tie_master"]]
+    kinds = gate_kinds + [flop_kind, settings["spare_clock_gate_master"], settings["spare_tie_master"],
+                          settings["spare_enable_tie_master"]]
     kind_of = {kind + suffix: kind.lower() for kind in kinds}
 
     # CELLS
