@@ -11,9 +11,16 @@ source flow/spares.tcl
 swap_scan_flops
 
 # FIRST PLACEMENT
-# The pins stand fixed from the floorplan, so the first placement draws the cells to them.
+# The wide slot's first placement leaves the fixed pins out. With them in, its ray queue spread
+# along the west edge beside its 128 inputs, the sum output FIFO ended 50 um north of its pins,
+# and the routing headroom probe found 17 tracks of overflow between them (run record Wide slot
+# of release 1.7 against release 1.5). The tall slot keeps its pins in (flow/slots/tall.tcl).
 source flow/regions.tcl
-global_placement -density $place_density
+if {$first_place_skip_io} {
+  global_placement -skip_io -density $place_density
+} else {
+  global_placement -density $place_density
+}
 
 # SPARE CELLS
 create_spares
@@ -28,6 +35,7 @@ buffer_ports
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+remove_routing_corridors
 estimate_parasitics -placement
 repair_design
 

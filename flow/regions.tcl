@@ -38,3 +38,28 @@ set brick_control {
 }
 hold_in_region brick_control $brick_control {*}[brick_control_box]
 
+
+# ROUTING CORRIDORS
+# A slot whose file defines routing_corridors gets a soft blockage with a density cap over each
+# of its boxes for the global placements, so that a bus that crosses the core there finds tracks
+# among fewer cells. The place stage removes them after its last global placement: a DEF cannot
+# hold a blockage that is both soft and partial, and later stages place only repair cells.
+set routing_corridor_blockages {}
+if {[llength [info procs routing_corridors]]} {
+  foreach {x1 y1 x2 y2 density} [routing_corridors] {
+    set corridor [odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $x1] \
+      [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+    $corridor setSoft
+    $corridor setMaxDensity $density
+    lappend routing_corridor_blockages $corridor
+    puts [format "regions: routing corridor (%.1f %.1f) to (%.1f %.1f) at %.0f%% density" $x1 $y1 $x2 $y2 $density]
+  }
+}
+
+proc remove_routing_corridors {} {
+  global routing_corridor_blockages
+  foreach corridor $routing_corridor_blockages {
+    odb::dbBlockage_destroy $corridor
+  }
+  set routing_corridor_blockages {}
+}

@@ -60,6 +60,7 @@ set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env
 
 # PLACEMENT
 set place_density 0.62
+set first_place_skip_io 1         ;# the first placement leaves the fixed pins out
 set place_setup_margin 35.0
 set scan_chains 16
 set config_chain 15               ;# the chain that holds the cfg_clk flops

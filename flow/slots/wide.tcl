@@ -42,6 +42,12 @@ proc brick_control_box {} {
 set sink_cluster_size 24          ;# registers on one leaf buffer
 set sink_cluster_diameter 40      ;# um
 
+# POWER
+# SLVT cells with 40 ps of setup slack to spare go back to LVT after the ECO stage. Without it
+# the SLVT share follows whether the route stage keeps its first setup repair, which in
+# release 1.7 it did not (run record Wide slot of release 1.7 against release 1.5).
+set vt_recovery_slack 40.0        ;# ps
+
 # POWER GRID OFFSETS
 set strap_m6_offset 1.500         ;# clear of the banks' north and south edges
 set mesh_m8_offset 3.000          ;# clear of the banks' north and south edges
