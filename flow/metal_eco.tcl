@@ -582,10 +582,28 @@ global_route -end_incremental -congestion_report_file $results/congestion.rpt
 stop_on_overflow eco
 
 # DETAILED ROUTE
+# The clock nets' wires are held fixed while the router works, so that it routes the patch nets
+# around them. On the tall slot's base of release 1.7.1 the rehearsal patch otherwise moved one
+# clock leaf net's access to a register clock pin by 36 nm, and the clock bar below stopped
+# the stage. A clock net whose wire the negative case destroys is left free, since it must be
+# routed again. The wires return to the routed type afterwards.
+set fixed_clock_nets {}
+foreach name [dict keys $clock_nets] {
+  set net [$block findNet $name]
+  if {$name ne $clock_victim && [$net getWire] ne "NULL" && [$net getWireType] eq "ROUTED"} {
+    $net setWireType FIXED
+    lappend fixed_clock_nets $net
+  }
+}
+puts "eco: [llength $fixed_clock_nets] clock nets held fixed in the detailed route"
+
 # Routing is the one step that takes eight threads.
 set_thread_count 8
 detailed_route -output_drc $results/drc.rpt -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
 set_thread_count $thread_count
+foreach net $fixed_clock_nets {
+  $net setWireType ROUTED
+}
 foreach obstruction [concat $bank_edge_blocks $victim_blocks] {
   odb::dbObstruction_destroy $obstruction
 }

@@ -20,6 +20,11 @@ GUARD = 1.0
 # setup entries of sum_tready fell 1.7 to 1.9 ps below the block's own paths at SS, at both slews.
 SETUP_EXTRA = 2.0
 
+# Late output arcs take 1 ps more than the guard. On the layouts of release 1.7.1 the writer's
+# late arcs of the outputs behind the longest port wires fell up to 1.12 ps below the block's own
+# paths at SS (sum_tdata[8] in the tall slot, brick_out_tdata[123] in the wide slot).
+OUTPUT_EXTRA = 1.0
+
 # Every input setup entry is raised by a tenth of the data slew, at most 12 ps. The writer's setup
 # tables rise less with the data slew than the block's own paths, by up to 8 ps at 100 ps on the
 # heaviest input.
@@ -152,7 +157,7 @@ def main():
             if "sdf_cond" in group:
                 factor, offset, name = early, -guard, "early output"
             else:
-                factor, offset, name = late, guard, "late output"
+                factor, offset, name = late, guard + OUTPUT_EXTRA, "late output"
         elif kind.startswith("setup_") or kind.startswith("recovery_"):
             factor, offset, name = 1.0, guard + SETUP_EXTRA, "setup"
             if direction == "input":
