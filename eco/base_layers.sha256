@@ -1,1 +1,1 @@
-b0f15fea2e5eb054e6cfbaace413ffef0d567dad41480918f8831eb5aa959d9c  build/projector/6_final.def
+cf8d79cf76a942f15c545ca4d7fbc3c53a3e0402e5a6a5e59c20fa04d2c8d05e  build/projector/6_final.def

@@ -1,1 +1,1 @@
-af9ea949e2caa733995874585c5c5a22a5ef62998e37ec9a3d6847d541ea41f8  build/projector_tall/6_final.def
+847d5389f3952e3170e3d6890c0209871928385320b56d503956c7607cba2045  build/projector_tall/6_final.def
