@@ -185,7 +185,7 @@ class Spares:
                 if indexes != wanted_indexes:
                     self.problem(f"group c{column}r{row}: {kind} {len(indexes)} cells "
                                  f"(indexes {sorted(indexes)}), {len(wanted_indexes)} expected")
-        return len(wanted), sum(expected.values())
+        return len(wanted), sum(expected[kind] - first_index[kind] for kind in expected)
 
 
 def read_patch(path):
