@@ -440,10 +440,12 @@ review of the pin freeze (1.7).
        on a distance-one step, and a mutant sets the flag on brick writes.
      - bench run ``saturation``; ``make check-mutants``
    * - F4
-     - Each spare group has one clock gate for its two flops and the
-       library has no tie-high cell, so per-bank flags with per-bank
-       enables cannot share a group, and an enable shared across two banks
-       would load one bank's flag on the other's writes.
+     - Each spare group has one clock gate for its two flops, so per-bank
+       flags with per-bank enables cannot share a group, and an enable
+       shared across two banks would load one bank's flag on the other's
+       writes. (This row said at release 1.4 that the library has no
+       tie-high cell; it has TIEHIx1, which holds the unused gates' enables
+       from release 1.7.1, finding J1.)
      - medium
      - Flops that share a gate share a functional enable in the RTL, else
        each takes a group: each flag has a group of its own. The spares left
@@ -665,3 +667,74 @@ cannot fail, and what the short README must still carry.
        and a table of the releases with commit, contents and rebuild
        command. The notes of each release are in the release notes.
      - the README as landed
+
+Hand-off corrections (release 1.7.1)
+------------------------------------
+
+The review of release 1.7 as a top level's integration team reads it found
+one open row that was the design's, a stand-in check that covered less than
+its row, and figures that had moved without a traced cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - With the spare group's clock gate enable on a tie-low cell and
+       ``scan_en`` held at 0, the gate's latch stays low, so the spare flop
+       never clocks in the functional mode and the scan input after it has
+       no launch: a miss of the design, listed as a ``tool:`` row. The plan
+       said that the library has no tie-high cell; it has TIEHIx1.
+     - high
+     - The first attempt ties each spare group's enable and its flops' data
+       inputs to a TIEHIx1. The power goal stays a bar, both slots become
+       new bases, a functional-mode row may stand only after three
+       recorded attempts, and the plan's sentence is corrected (plan,
+       sections Spare cells and Saturation status).
+     - The sign-off's ``constrained`` item passes in both modes in both
+       slots (19 of 19) with ``goals`` 5 of 5 (84.06 and 84.29 mW) on the
+       new layouts, and ``equiv`` 6 of 6, so the first attempt closed both
+       rows and no row is listed (run record Release 1.7.1)
+   * - J2
+     - The shift-mode stand-in timed 12 links where the sign-off listed 13:
+       it followed only cells named as hold cells and skipped a link that
+       it could not follow.
+     - high
+     - While a shift-mode row stands, its stand-in must follow any buffer,
+       inverter or delay cell, fail on a link it cannot follow and time the
+       spares' own scan inputs.
+     - No row stands: with the spares clocked in both modes the sign-off
+       times every spare link itself, and the stand-in
+       (``check-spare-shift``) was retired with its row
+   * - J3
+     - The flow files are shared by both slots and in each stage's key, so
+       a fix in one of them rebuilds the other slot as well.
+     - medium
+     - A shared fix goes into both slots' new layouts, or enters as a slot
+       setting whose other value gives that slot's layout by hash.
+     - The wide slot's final DEF stayed at cf8d79cf... when the tall slot's
+       routing corridor entered the shared files, and the tall slot's flow
+       with no corridor and its pins in the first placement gave the same
+       DEF (1b004bea...) with the place stage's files of 1.7 and of 1.7.1
+       (run record Wide slot of release 1.7 against release 1.5, section
+       Fixes in release 1.7.1); the base hash files and the release run
+   * - J4
+     - A row over one mode's endpoint item would hide any other
+       unconstrained endpoint of that mode.
+     - medium
+     - While such a row stands, ``make signoff`` traces each listed
+       endpoint to an unused spare and fails on any other.
+     - No row stands: the ``constrained`` item passes, so any unconstrained
+       endpoint fails the sign-off itself
+   * - J5
+     - The evidence asked for a shift-mode row (lines showing the spares
+       unclocked) may not exist in the sign-off's reports.
+     - risk
+     - The record quotes what exists: the shift constraints, the endpoint
+       list and the missing scan inputs.
+     - No shift-mode row stands, so no such evidence is needed

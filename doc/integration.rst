@@ -213,6 +213,69 @@ top level. The views carry the hand-off's guard, and the input setup entries
 2 ps more than it since release 1.7, so these are the figures that a top level
 built with the views should see.
 
+Hand-off corrections (release 1.7.1)
+------------------------------------
+
+Release 1.7.1 keeps the function, the netlist (sha256 314588d3...) and the
+pins of release 1.7: the signal pins of both abstracts are those of the pin
+references to the database unit (``make check-view-pins``), and the LEF
+files in ``handoff/`` and ``handoff/tall/`` are unchanged. Both slots are
+laid out again, so a top level takes the new timing views and clock files
+of each slot:
+
+* Each unused spare group's clock gate has its enable on a tie-high cell,
+  so the spare flops are clocked in every mode and the scan links into and
+  out of them are timed in the functional mode too. Using a spare flop
+  still means cutting the enable and the D input from the tie and driving
+  them.
+* The views' late output arcs take 1 ps more than the guard of 1 ps, since
+  the timing-model writer's late arcs fell up to 1.12 ps below the block's
+  own paths on the outputs with the longest port wires (run record Tall
+  slot of release 1.7.1). The view bounds check passes with at least 0.85
+  ps (wide) and 0.80 ps (tall) of margin.
+* The wide slot's first placement leaves the pins out, and the tall slot
+  caps the cell density along the path of its sum outputs for the global
+  placements. Neither changes a pin.
+
+The top-level check on the views of release 1.7.1 (final DEF sha256
+cf8d79cf... in the wide slot and 847d5389... in the tall slot), in the wide
+slot::
+
+    ===================  ============================================================================  =======  =============  ============  ============
+    Interface            Ports                                                                         Clock    Setup SS (ps)  Hold SS (ps)  Hold FF (ps)
+    ===================  ============================================================================  =======  =============  ============  ============
+    descriptors          ray_tdata[127:96], ray_tdata[94:0], ray_tready, ray_tvalid                    clk      80.9           49.3          19.5
+    sums                 sum_tdata[63:0], sum_tready, sum_tvalid                                       clk      46.1           48.2          18.0
+    brick load           brick_in_tdata[127:0], brick_in_tlast, brick_in_tready, brick_in_tvalid       clk      91.3           40.4          12.2
+    brick unload         brick_out_tdata[127:0], brick_out_tlast, brick_out_tready, brick_out_tvalid   clk      22.4           44.5          20.1
+    register port        cfg_ack, cfg_addr[5:2], cfg_rdata[31:0], cfg_req, cfg_wdata[31:0], cfg_write  cfg_clk  1886.5         39.8          13.5
+    scan chain 15        scan_in[15], scan_out[15]                                                     cfg_clk  2661.5         35.6          12.0
+    scan chains 0 to 14  scan_in[14:0], scan_out[14:0]                                                 clk      224.1          35.3          12.1
+    compute reset        rst_n                                                                         clk      657.9          none          none
+    configuration reset  cfg_rst_n                                                                     cfg_clk  772.6          none          none
+    ===================  ============================================================================  =======  =============  ============  ============
+
+and in the tall slot::
+
+    ===================  ============================================================================  =======  =============  ============  ============
+    Interface            Ports                                                                         Clock    Setup SS (ps)  Hold SS (ps)  Hold FF (ps)
+    ===================  ============================================================================  =======  =============  ============  ============
+    descriptors          ray_tdata[127:96], ray_tdata[94:0], ray_tready, ray_tvalid                    clk      36.5           13.9          4.9
+    sums                 sum_tdata[63:0], sum_tready, sum_tvalid                                       clk      51.5           65.6          22.4
+    brick load           brick_in_tdata[127:0], brick_in_tlast, brick_in_tready, brick_in_tvalid       clk      70.1           42.7          13.4
+    brick unload         brick_out_tdata[127:0], brick_out_tlast, brick_out_tready, brick_out_tvalid   clk      47.0           34.7          16.2
+    register port        cfg_ack, cfg_addr[5:2], cfg_rdata[31:0], cfg_req, cfg_wdata[31:0], cfg_write  cfg_clk  1930.4         33.6          11.8
+    scan chain 15        scan_in[15], scan_out[15]                                                     cfg_clk  2605.3         44.0          16.7
+    scan chains 0 to 14  scan_in[14:0], scan_out[14:0]                                                 clk      224.6          12.1          9.6
+    compute reset        rst_n                                                                         clk      685.8          none          none
+    configuration reset  cfg_rst_n                                                                     cfg_clk  772.0          none          none
+    ===================  ============================================================================  =======  =============  ============  ============
+
+The tall slot's descriptor inputs, which kept 0.3 ps of hold at FF on the
+views of release 1.7, keep 4.9 ps, and its scan inputs 12.1 ps at SS and
+9.6 ps at FF against 0.8 and 1.0 ps. The wide
+slot's brick unload setup is the smallest setup figure, 22.4 ps at SS.
+
 Hand-off
 --------
 
@@ -549,9 +612,9 @@ The scan shift check found 15 chains of 742 or 743 flops and one of 80.
 A metal-only change on these base layers can use the spare cells: 24 groups
 of 23 gates, two scan flops and their clock gate, named ``spare_c<column>r<row>_<kind>_<index>``
 (the plan, section Spare cells). Using a spare flop means connecting its D
-and its group's clock gate enable (tied low until then); the flop is already
-a sink of the tree and on a chain, so the tree and the chain order stay as
-they are. The ECO stage and its configuration are described in the release
+and its group's clock gate enable (tied high until then, from release
+1.7.1); the flop is already a clocked sink of the tree and on a chain, so
+the tree and the chain order stay as they are. The ECO stage and its configuration are described in the release
 notes, section Release 1.3; from release 1.5 its base is the 1.5 layout.
 
 ``scan_en`` must be held low in functional operation, because it selects the

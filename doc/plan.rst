@@ -1275,6 +1275,20 @@ table compares the clock tree's cells, places and sinks and the layers V7 to
 M9, while clock nets route on M4 to M7, so the ECO stage itself stops when
 the wires of any clock net changed.
 
+Release 1.7.1 keeps the netlist and the pins and lays both slots out again
+with the spare enables on tie-high cells. The first global placement of the
+wide slot leaves the fixed pins out again, as before 1.7, because drawn to
+them it gathered the descriptor queues and the sum FIFO in two columns north
+of their pins, which crowded the routing there and deepened the clock tree,
+and its SLVT cells with 40 ps of setup slack go back to LVT as the tall
+slot's do (run record Wide slot of release 1.7 against release 1.5). The
+tall slot keeps the pins in its first placement, since without them it drew
+84.84 mW. Its sum outputs leave the FIFO about 90 um north of their pins, so
+its global placements cap the cells' density at 58% along their path (x 33
+to 49 um, up to y 90 um), which clears the headroom probe at + 0.05 (run
+record Tall slot of release 1.7.1). While the ECO stage routes a patch, the
+clock nets' wires are held fixed.
+
 Power grid
 ----------
 

@@ -4,9 +4,221 @@ Release notes
 The projector engine is released from this repository as commits, each
 built from the RTL in a clean checkout by ``make signoff`` and judged
 by the sign-off. Releases 1.0 to 1.5 are the main line in the wide slot,
-1.6 is the derivative for the tall slot, and 1.7 freezes the pins of both.
+1.6 is the derivative for the tall slot, 1.7 freezes the pins of both, and
+1.7.1 corrects 1.7's hand-off and lays both slots out again.
 Each release names the run that gave its figures. How to rebuild a release
 is in the README, section Releases.
+
+Release 1.7.1
+-------------
+
+Release 1.7.1 corrects what release 1.7 handed off, with the function, the
+netlist (sha256 314588d3...) and the pins of 1.7 (the maps and pin
+references unchanged, ``make check-view-pins`` 568 of 568 in each slot).
+Each unused spare group's clock gate now has its enable, and its flops their
+D inputs, on a tie-high cell (TIEHIx1), so the spare flops are clocked in
+every mode (plan, section Spare cells). The library has that cell, which
+the plan of release 1.4 had missed. Both slots are laid out again as new
+ECO bases, and both are signed off: ``make signoff`` gives SIGNOFF PASS in
+the wide and in the tall slot, with no pending row, for the first time
+since release 1.1.
+
+.. image:: layout_tall.png
+   :width: 320
+   :alt: Routed tall slot of release 1.7.1, with the bank rows at the north and south edges
+
+The tall slot in release 1.7.1 (``make SLOT=tall layout-picture``): 118.530
+by 148.230 um, each lane's bank row at the east end of its outer edge, the
+descriptor and sum pins on the south edge beside the clock corner, the brick
+pins on the east edge and the register and scan ports on the west edge, all
+pins where release 1.6 put them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 1.7 (wide slot)
+     - 1.7.1 (wide slot)
+     - 1.7 (tall slot)
+     - 1.7.1 (tall slot)
+   * - sign-off verdict
+     - SIGNOFF OPEN, two ``tool:`` rows
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, two ``tool:`` rows
+     - SIGNOFF PASS
+   * - ``constrained``: unconstrained endpoints in the functional and
+       shift modes; ``equiv`` registers decided
+     - 16 and 16; 16 left undecided
+     - 0 and 0; 11,204 of 11,204
+     - 13 and 13; 13 left undecided
+     - 0 and 0; 11,201 of 11,201
+   * - timed endpoints (sign-off)
+     - 59,273
+     - 59,449
+     - 59,279
+     - 59,449
+   * - placed standard cells
+     - 45,718
+     - 45,907
+     - 45,671
+     - 45,992
+   * - logic gates; buffers and inverters; clock tree buffers
+     - 20,177; 10,809; 1,136
+     - 20,162; 10,990; 1,028
+     - 20,265; 10,986; 880
+     - 20,292; 11,300; 1,005
+   * - hold cells: scan links, spare-flop links, bank inputs, port
+       inputs, functional
+     - 1,471: 181, 1, 455, 565, 269
+     - 1,602: 144, 4, 694, 580, 180
+     - 1,415: 131, 4, 632, 459, 189
+     - 1,270: 229, 9, 395, 486, 151
+   * - routed wire (sign-off)
+     - 508.7 mm
+     - 527.1 mm
+     - 554.5 mm
+     - 516.2 mm
+   * - worst setup (SS) and hold (FF, SS), sign-off
+     - +11.2 ps; +2.8 ps, +17.6 ps
+     - +20.4 ps; +2.7 ps, +18.8 ps
+     - +41.6 ps; +3.7 ps, +20.1 ps
+     - +30.5 ps; +3.7 ps, +16.9 ps
+   * - workload power (typical); clock network; outside the banks
+     - 84.41 mW; 6.43 mW; 29.25 mW
+     - 84.06 mW; 5.85 mW; 28.89 mW
+     - 84.38 mW; 5.93 mW; 29.16 mW
+     - 84.29 mW; 6.12 mW; 29.14 mW
+   * - static IR drop, VDD and VSS
+     - 1.76%, 1.83%
+     - 1.76%, 1.83%
+     - 1.76%, 1.83%
+     - 1.76%, 1.83%
+   * - clock insertion and skew at SS (project check)
+     - 303.2 ps, 35.3 ps
+     - 314.6 ps, 47.9 ps
+     - 294.2 ps, 36.0 ps
+     - 293.2 ps, 35.5 ps
+   * - SLVT share of cells; flops behind clock gates
+     - 8.8%; 97.7%
+     - 2.6%; 97.7%
+     - 4.5%; 97.7%
+     - 3.5%; 97.7%
+   * - global route overflow, tracks: first route; probe at + 0.05; probe
+       at + 0.10
+     - 0; 0; 20
+     - 0; 0; 1
+     - 0; 0; 3
+     - 0; 0; 2
+   * - spare coverage, 32 um bound for every kind
+     - 31.3 um at worst (BUFx8)
+     - 31.3 um at worst (BUFx8)
+     - 28.7 um at worst (AO21x1, OA21x2)
+     - 28.7 um at worst (AO21x1, OA21x2)
+   * - equivalence of the final netlist to the RTL (``make equiv-final``)
+     - EQUIVALENT, 11,381 stores paired
+     - EQUIVALENT, 11,381 stores paired
+     - EQUIVALENT, 11,381 stores paired
+     - EQUIVALENT, 11,381 stores paired
+   * - top-level check, worst hold at FF (descriptors; scan chains 0 to 14)
+     - +16.1 ps; +10.4 ps
+     - +19.5 ps; +12.1 ps
+     - +0.3 ps; +1.0 ps
+     - +4.9 ps; +9.6 ps
+   * - view bounds, smallest margin
+     - 0.25 ps
+     - 0.85 ps
+     - 0.03 ps
+     - 0.80 ps
+   * - brick port handshake (``make brick-path``, flow's extraction)
+     - +17.6 ps
+     - +33.9 ps
+     - +43.5 ps
+     - +40.1 ps
+   * - descriptor take into the queues, lane 0 and lane 1 (``make
+       stall-path``)
+     - +113.9 ps, +90.0 ps
+     - +42.8 ps, +43.2 ps
+     - +40.3 ps, +41.1 ps
+     - +44.8 ps, +50.5 ps
+   * - placement (``3_place``): wire length (HPWL) and worst setup slack
+     - 433,508 um, +49.2 ps
+     - 436,101 um, +41.2 ps
+     - 454,846 um, +9.4 ps
+     - 463,692 um, +41.7 ps
+
+The 1.7 figures are those of section Release 1.7; the 1.7 tall slot's timed
+endpoints come from its record row of that release. The 1.7.1 figures come
+from the work-tree sign-offs of the 1.7.1 layouts (final DEF sha256
+cf8d79cf... in the wide slot, 847d5389... in the tall slot) with
+``SIGNOFF_FLAGS=--record`` and the project's checks on them (run record
+Release 1.7.1). Wire is the sign-off's routed length, the placement figures
+are the flow's own at the end of the placement stage, and the brick and
+stall paths are the flow's own extraction at SS.
+
+What changed:
+
+* Spare groups: a TIEHIx1 holds the clock gate's enable and the two flops'
+  D inputs, and the four TIELOx1 hold the gate inputs, so a group keeps 31
+  cells. The spare check requires each unused gate's enable and flops' D
+  inputs on the group's tie-high cell, and its new negative moves one enable
+  onto a tie-low cell. The metal-only ECO stage
+  cuts the enable and the D input from the tie-high cell as it did from the
+  tie-low one, and its refusals are unchanged.
+* The two ``tool:`` rows and the pending list are gone, and so is the
+  stand-in ``make check-spare-shift``: the sign-off now times every spare
+  flop and its links itself in both modes, and proves every register equal.
+  The functional-mode row was the design's miss and the first attempt
+  closed it (design review, section Hand-off corrections, finding J1).
+* The clock tree check no longer holds ``scan_en`` at 1 to open the spare
+  gates; it reads the functional mode as the constraints give it.
+* The wide slot's first global placement leaves the fixed pins out, and its
+  SLVT cells with 40 ps of setup slack go back to LVT after the ECO stage,
+  as the tall slot's have since 1.7 (run record Wide slot of release 1.7
+  against release 1.5, section Fixes in release 1.7.1).
+* The tall slot caps the cell density at 58% along the path of its sum
+  outputs for the global placements, which cleared the headroom probe at
+  + 0.05 (run record Tall slot of release 1.7.1).
+* The timing views' late output arcs take 1 ps more than the guard, and
+  the views of both slots are new (integration notes, section Hand-off
+  corrections (release 1.7.1)).
+* The metal-only ECO stage holds the clock nets' wires fixed while the
+  router routes the patch nets. On the tall slot's new base the rehearsal
+  patch first moved one clock leaf net's access to a register clock pin by
+  36 nm, and the clock bar stopped the stage as it should; with the
+  wires held, no clock net changes in either slot (run record Metal-only
+  ECO rehearsal, section Release 1.7.1).
+
+Figures that moved the wrong way, with their cause:
+
+* Wide slot, routed wire +18.4 mm, all of it in the logic's own signal nets
+  (221.1 to 240.3 mm by ``make wire-classes``), on the placement that no
+  longer starts from the pins. Which nets grew was not traced.
+* Wide slot, clock insertion and skew in the project check, 303.2 to 314.6
+  ps and 35.3 to 47.9 ps, with the latest arrival at a descriptor queue
+  register. The tree stage's own estimate spans the same range as in 1.7,
+  so the change arises in the routed clock nets; it was not traced further.
+  Both stay within 350 and 80 ps.
+* Wide slot, the descriptor take into the queues, +113.9 and +90.0 ps to
+  +42.8 and +43.2 ps. The threshold-voltage recovery at 40 ps, new in this
+  slot, takes SLVT cells back to LVT wherever that much setup slack
+  remains, as it did in the tall slot in 1.7.
+* Wide slot, hold at FF +2.8 to +2.7 ps; the hold repairs pad an end only up
+  to the margin of 5 ps.
+* Wide slot, hold cells 1,471 to 1,602 (functional ones 269 to 180): bank
+  input hold cells rose from 455 to 694 on the new placement; not traced
+  further.
+* Tall slot, setup at SS +41.6 to +30.5 ps and hold at SS +20.1 to +16.9
+  ps, on the new placement, with the worst setup path inside lane 0's
+  stepper (``r_factor_u[1]`` to ``d_weight[30]``).
+* Tall slot, clock network 5.93 to 6.12 mW and clock tree buffers 880 to
+  1,005. The tree stage made 849 buffers on the layout without the corridor
+  and 995 with it (run record Tall slot of release 1.7.1); the clocked
+  spares add about 0.1 mW (estimate). The total fell by 0.09 mW; why the
+  corridor's tree is larger was not traced.
+* Tall slot, placement wire length 454,846 to 463,692 um: the corridor
+  moves cells away from their nets; the same flow without it placed
+  450,718 um.
 
 Release 1.7
 -----------
@@ -25,15 +237,8 @@ before any cell is placed and stops on a port without a row or a row
 without a port. The pin placer no longer runs, so the first global
 placement already sees the pins.
 
-.. image:: layout_tall.png
-   :width: 320
-   :alt: Routed tall slot of release 1.7, with the bank rows at the north and south edges
-
-The tall slot in release 1.7 (``make SLOT=tall layout-picture``): 118.530
-by 148.230 um, each lane's bank row at the east end of its outer edge, the
-descriptor and sum pins on the south edge beside the clock corner, the brick
-pins on the east edge and the register and scan ports on the west edge, all
-pins where release 1.6 put them.
+The picture of the tall slot's 1.7 layout is ``doc/layout_tall.png`` at
+commit b3563d2.
 
 .. list-table::
    :header-rows: 1
@@ -167,9 +372,10 @@ Figures that moved the wrong way, with their cause:
 * Wide slot, workload power +0.75 mW (84.41 mW, the goal of 84.6 mW met by
   0.19 mW). The clock network draws 0.73 mW more (6.43 against 5.70 mW),
   with 79 more clock buffers and 10.1 ps more insertion on the new
-  placement; the tree was not traced further.
+  placement; the tree was not traced further in 1.7 (see release 1.7.1).
 * Wide slot, SLVT share 5.8% to 8.8%, and the probe at + 0.10 (recorded,
-  not a bar) from 1 to 20 tracks. Not traced.
+  not a bar) from 1 to 20 tracks. Not traced in 1.7; traced for 1.7.1 in the
+  run record Wide slot of release 1.7 against release 1.5.
 * Tall slot, routed wire +36 mm, most of it scan wire (217.2 mm against
   171.7 mm and 44.6 mm of hold-cell nets in 1.6): the chains are stitched
   again on the new tree (run record Power in release 1.7). The probe at

@@ -428,3 +428,76 @@ spares left after the patch miss the bound for the 4x buffer at the west
 edge, which the spare check reports on an ECO layout without failing it.
 The wide rehearsal ran before the views' setup entries took 2 ps more
 (commit f061df3), the tall one after it.
+
+Release 1.7.1: both slots on their new bases
+--------------------------------------------
+
+The 1.7.1 layouts are new base layers (``eco/base_layers.sha256``, final
+DEF sha256 cf8d79cf..., and ``eco/tall/base_layers.sha256``, 847d5389...).
+The rehearsal patches are those of 1.7, and both applied unchanged. They use
+spare buffers and inverters only; their inputs come off the groups' tie-low
+cells as before. The scan-link refusal cases name a hold cell on a ray queue
+link of each new base (``hold7337`` wide, ``hold7168`` tall).
+
+On the tall slot's new base the first route of the rehearsal patch moved one
+clock leaf net's access to a register clock pin by 36 nm, at
+(18.9, 43.2) um beside the new route of ``eco_ray_buffered``, and the stage stopped on
+the clock bar as it should::
+
+    eco: wires changed on 14 patch nets, 1 clock nets and 0 other signal nets
+    eco: stopped: wires changed on 1 clock nets (first clknet_leaf_3__11863_), no ECO database written, layout kept as build/eco_tall/rehearsal/6_rejected.def
+
+The stage now holds every clock net's wire fixed while the router works, so
+that the patch nets route around the clock, and returns the wires to the
+routed type afterwards. The net that ``check-eco-clock-negative`` destroys
+is left free, since it must be routed again. With that, in the tall slot::
+
+    eco: 1241 clock nets held fixed in the detailed route
+    eco: detailed route left 0 violations
+    eco: wires changed on 14 patch nets, 0 clock nets and 0 other signal nets
+
+``make eco-rehearsal SIGNOFF_FLAGS=--record`` in each slot, in the work
+tree, at the view settings of release 1.7.1 (late output arcs 1 ps above the
+guard, setup entries 2 ps above it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Wide slot
+     - Tall slot
+   * - sign-off of the ECO layout
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+   * - ``frozen``
+     - 10 of 10
+     - 10 of 10
+   * - nets routed again: patch, clock, other
+     - 13, 0, 0
+     - 14, 0, 0
+   * - routing check violations
+     - 0
+     - 0
+   * - setup SS and hold FF before and after (flow)
+     - +20.55 and +5.01 ps, +20.55 and +5.01 ps
+     - +23.28 and +3.16 ps, +23.28 and +3.15 ps
+   * - least setup slack at a moved load (``_71447_`` B)
+     - 91.5 ps
+     - 87.8 ps
+   * - BUFx4 left within 32 um of every point
+     - no, 37.70 um at (2.1, 71.2)
+     - no, 37.66 um at (2.1, 38.2)
+
+The project's checks on both ECO folders passed (clock tree, final floorplan
+and pins, top-level ports at SS and FF, view bounds with at least 0.85 ps
+(wide) and 0.80 ps (tall), view pins, spares against the base, headroom
+probe). As before, the spares left after the patch miss the bound for the
+4x buffer at the west edge, which the spare check reports on an ECO layout
+without failing it. ``check-eco-clock-negative`` still stops the stage in
+both slots with the clock wires held fixed, since its victim net is left
+free::
+
+    eco: rerouted clock net clknet_leaf_0__11831_
+    eco: stopped: wires changed on 1 clock nets (first clknet_leaf_0__11831_), no ECO database written, layout kept as build/eco/rehearsal/checks/6_rejected.def
+    PASS: the rerouted clock net stopped the stage

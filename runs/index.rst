@@ -406,3 +406,52 @@ records beside this file give the cause and the fix.
      - 0 at the first route, 0 after the repair, probe 0 (3 at + 0.10)
      - 0 router, 0 deck
      - 17,570 um2
+   * - 1.7 wide slot traced against a rebuild of 1.5, with trials of the tree's
+       skew target and the threshold-voltage recovery (Wide slot of release 1.7
+       against release 1.5)
+     - finish and the sign-off's power alone; 1.5 rebuilt to 68ba2d8b...
+     - +15.49 (1.5), +17.58 (1.7), +12.31 (skew 44 ps), +17.59 (recovery at
+       40 ps)
+     - 0
+     - +7.51 (1.5), +5.12 in the other three
+     - probe at + 0.10: 1 (1.5), 20 (1.7), 27 (skew 44 ps); skew 48 ps and
+       clusters within 50 um stopped with 1 at the first route
+     - not run
+     - 17,563 um2
+   * - 1.7.1 tall slot, spare enables tied high, settings of 1.7 (Tall slot of
+       release 1.7.1)
+     - finish, sign-off's power and slack alone; 1b004bea...
+     - +31.1 (sign-off)
+     - 0
+     - +2.4 (sign-off)
+     - 0 at the first route, probe 1 (15 at + 0.10)
+     - not run
+     - 17,570 um2
+   * - 1.7.1 tall slot, pins left out of the first placement, and three
+       routing corridors along the sum outputs (Tall slot of release 1.7.1)
+     - finish, sign-off's power and slack alone; 84.84, 84.29 (cap 58%),
+       84.70 (cap 55%) and 84.81 mW (cap 50% over part of the height)
+     - +23.0, +30.5, +30.9, +27.7 (sign-off)
+     - 0
+     - +1.9, +3.7, +3.4, +2.1 (sign-off)
+     - probe 0 in all four; at + 0.10 69, 2, 0 and 35
+     - not run
+     - 17,570 um2
+   * - 1.7.1 wide slot, spare enables tied high, pins left out of the first
+       placement, threshold-voltage recovery at 40 ps (Release 1.7.1)
+     - sign-off, SIGNOFF PASS; 180 functional hold cells; 84.06 mW
+     - +20.4 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - 0 at the first route, 0 after the repair, probe 0 (1 at + 0.10)
+     - 0 router, 0 deck
+     - 17,563 um2
+   * - 1.7.1 tall slot, spare enables tied high, corridor capped at 58%
+       (Release 1.7.1)
+     - sign-off, SIGNOFF PASS; 151 functional hold cells; 84.29 mW
+     - +30.5 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 0 at the first route, 0 after the repair, probe 0 (2 at + 0.10)
+     - 0 router, 0 deck
+     - 17,570 um2

@@ -14,7 +14,9 @@ Every run here is a copy of the work tree of release 1.7.1 in its own folder (``
 ``/work/exp5``, each with its build folder under ``/var/cache/orillia``), with one change to the
 tall slot's settings, run through ``make SLOT=tall finish``, both headroom probes and ``signoff
 run signoff/projector_tall.toml --only power,slack`` with an output folder of its own. All ran
-with 4 threads.
+with 4 threads. ``/work/exp5`` ran only ``make SLOT=tall finish``, without a corridor and with
+``flow/place.tcl`` and ``flow/regions.tcl`` as in release 1.7, and gave the final DEF of the
+first row (1b004bea...).
 
 .. list-table::
    :header-rows: 1
