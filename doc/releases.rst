@@ -147,6 +147,15 @@ pins where release 1.6 put them.
      - 454,846 um, +9.4 ps
      - 463,692 um, +41.7 ps
 
+Release 1.7.1 is commit 4fccaab. A fresh clone of it beside the locked
+limits, with empty build and home folders, ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 30 min 3 s, exit 0: both slots SIGNOFF PASS
+with the release bars, 30 checks passed in each (``rebuilt`` 5 of 5,
+``goals`` 5 of 5, ``record`` 19 of 19), both final DEFs equal to the
+work-tree layouts, and every project check passed (run record Release
+1.7.1, section Release run). CI on a clean clone of the same commit passed
+its 6 steps in 10 min 14 s.
+
 The 1.7 figures are those of section Release 1.7; the 1.7 tall slot's timed
 endpoints come from its record row of that release. The 1.7.1 figures come
 from the work-tree sign-offs of the 1.7.1 layouts (final DEF sha256

@@ -141,8 +141,22 @@ Metal-only ECO rehearsal, section Release 1.7.1).
 Release run
 -----------
 
-The release run of the release commit is recorded in this section by the
-commit that follows it.
+A fresh clone of commit 4fccaab beside the locked limits (``/work/rel171``),
+with an empty build folder and an empty home folder, ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 30 min 3 s, exit 0. It built both slots from
+the RTL and signed them off with the release bars, each in its own folders:
+
+* wide slot: final DEF sha256 cf8d79cf..., the work-tree layout byte for
+  byte; SIGNOFF PASS, 30 passed (``rebuilt`` 5 of 5, ``goals`` 5 of 5 with
+  84.062 mW, ``record`` 19 of 19)
+* tall slot: final DEF sha256 847d5389..., the work-tree layout byte for
+  byte; SIGNOFF PASS, 30 passed (``rebuilt`` 5 of 5, ``goals`` 5 of 5 with
+  84.292 mW, ``record`` 19 of 19)
+
+Every project check and negative case of ``make signoff`` passed in both
+slots, with the figures of the sections above. CI (``.ci/run``) on a clean
+clone of the same commit with an empty home folder passed its 6 steps in 10
+min 14 s.
 
 What was not run
 ----------------
