@@ -2477,6 +2477,63 @@ module projector_tb;
     reg_expect(ADDR_CONTROL, 1, "CONTROL written in the first cycle after a compute reset");
     set_halt(0);
 
+    // both resets overlapping: a write raised while the compute reset is asserted is taken by the port and held
+    // across a configuration reset inside the compute reset. It is done once, after the compute reset ends.
+    for (int delay = 0; delay < 6; delay++) begin
+      fork
+        begin
+          @(negedge clk);
+          rst_n = 1'b0;
+          repeat (14) @(negedge cfg_clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (3) @(negedge cfg_clk);
+          set_halt(1);
+        end
+        begin
+          repeat (6 + delay) @(negedge cfg_clk);
+          pulse_port_reset(2 + delay % 2);
+        end
+      join
+      reg_expect(ADDR_CONTROL, 1, $sformatf("CONTROL written during a compute reset and held across a configuration reset (delay %0d)", delay));
+      set_halt(0);
+    end
+
+    // A read is acknowledged and the master still holds its request when a configuration reset starts. The
+    // master drops the request at a swept cycle around the end of the reset. cfg_ack never rises once the
+    // request is low, and the next read returns its own data.
+    for (int hold = 0; hold < 10; hold++) begin
+      int waited;
+      @(negedge cfg_clk);
+      cfg_addr = ADDR_STATUS;
+      cfg_write = 1'b0;
+      cfg_ack_rises = 0;
+      cfg_access_open = 1'b1;
+      cfg_read_open = 1'b1;
+      cfg_req = 1'b1;
+      waited = 0;
+      do begin
+        @(negedge cfg_clk);
+        if (++waited > 400) give_up("cfg_ack of a read held across a configuration reset");
+      end while (cfg_ack !== 1'b1);
+      cfg_rst_n = 1'b0;
+      repeat (2) @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      repeat (hold) @(negedge cfg_clk);
+      cfg_req = 1'b0;
+      waited = 0;
+      while (cfg_ack !== 1'b0) begin
+        @(negedge cfg_clk);
+        if (++waited > 400) give_up("cfg_ack to fall after a read held across a configuration reset");
+      end
+      cfg_access_open = 1'b0;
+      cfg_read_open = 1'b0;
+      repeat (4) @(negedge cfg_clk);
+      reg_expect(ADDR_ID, ID_EXPECTED, $sformatf("ID read after a read held across a configuration reset (drop %0d)", hold));
+    end
+
     // a descriptor offered through the compute reset and a read in the first cycle after it
     ray_hold = 1'b1;
     send(encode(2 * ONE + 5000, 3 * ONE + 7000, ONE / 5, ONE / 7, 0, 16, 1, FORWARD, 77));
