@@ -61,6 +61,7 @@ module cfg_port
   logic        take;
   logic        replay;
   logic        complete;
+  logic        outstanding;
   logic [3:0]  hold_address;
   logic        hold_write;
   logic [31:0] hold_wdata;
@@ -75,18 +76,28 @@ module cfg_port
   end
 
   // A request is taken one cycle after the reset ends at the earliest. An
-  // acknowledge of the request that the reset cut off can still be crossing
-  // then, and the extra cycle keeps it from answering the new request.
+  // acknowledge of a request that the master dropped during the reset can
+  // still be crossing then, and the extra cycle keeps it from answering the
+  // new request.
   assign take = (port_state == PORT_IDLE) & request_sample & armed & !acknowledge_sync & !cfg_rst & !reset_last;
 
   // A request held across a reset without being seen low was taken before
   // it, so it is answered from the read data register and not run again.
-  assign replay = (port_state == PORT_IDLE) & request_sample & !armed & !acknowledge_sync & !cfg_rst & !reset_last;
+  // The decision reads cfg_req at this edge, so that a request dropped at
+  // this edge is not answered.
+  assign replay = (port_state == PORT_IDLE) & cfg_req & !armed & !acknowledge_sync & !cfg_rst & !reset_last;
   assign complete = (port_state == PORT_REQUEST) & acknowledge_sync & !cfg_rst;
 
+  // An access passed to the compute side stays passed across the reset
+  // while the master holds its request, so that it is performed once even
+  // where the compute side is in reset and has not captured it. A request
+  // seen low during the reset drops it, as at power-up, where cfg_req is low.
+  assign outstanding = (port_state == PORT_REQUEST) & cfg_req;
+
   // armed has no reset because cfg_req seen low during the reset must count.
+  // It reads cfg_req at this edge, as replay does.
   always_ff @(posedge cfg_clk) begin
-    if (!request_sample) begin
+    if (!cfg_req) begin
       armed <= 1'b1;
     end else if (take) begin
       armed <= 1'b0;
@@ -99,8 +110,10 @@ module cfg_port
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
-      port_state <= PORT_IDLE;
-      transfer_request <= 1'b0;
+      if (!outstanding) begin
+        port_state <= PORT_IDLE;
+        transfer_request <= 1'b0;
+      end
       port_ack <= 1'b0;
     end else begin
       case (port_state)
@@ -396,10 +409,10 @@ module cfg_port
     end
   end
 
-  request_falls_on_acknowledge : assert property (@(posedge cfg_clk) disable iff (!cfg_checked | cfg_rst)
-    $fell(transfer_request) |-> $past(acknowledge_sync | cfg_rst));
+  request_falls_on_acknowledge : assert property (@(posedge cfg_clk) disable iff (!cfg_checked)
+    $fell(transfer_request) |-> $past(acknowledge_sync & !cfg_rst | cfg_rst & !cfg_req));
   acknowledge_answers_request : assert property (@(posedge cfg_clk) disable iff (!cfg_checked | cfg_rst)
-    $rose(cfg_ack) |-> $past(request_sample));
+    $rose(cfg_ack) |-> $past(cfg_req));
   one_command_at_a_time : assert property (@(posedge clk) disable iff (!checked | rst)
     $onehot0({command_load, command_unload, command_abort}));
   errors_read_takes_saturated : assert property (@(posedge clk) disable iff (!checked)
