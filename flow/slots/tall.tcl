@@ -37,17 +37,6 @@ proc brick_control_box {} {
   return [list [expr {$core_right - 20.0}] [expr {$middle - 2.7}] $core_right [expr {$middle + 2.7}]]
 }
 
-# ROUTING CORRIDOR OF THE SUM OUTPUTS
-# The sum output FIFO sits with the lanes' adder trees about 90 um north of its pins on the south
-# edge (x 34.5 to 47.5 um), so its 66 output nets run south through the descriptor queues and the
-# contexts. In release 1.7.1 with no corridor, 11 of the 15 overflow edges of the headroom probe at
-# + 0.10, and the one at + 0.05, lay on that path at x 34 to 47 um and y 36 to 62 um, among the
-# sum outputs. A density cap of 58% there for the global placements cleared the probe at + 0.05
-# (run record Tall slot of release 1.7.1).
-proc routing_corridors {} {
-  return {33.0 2.2 49.0 90.0 58.0}
-}
-
 # PINS
 # Frozen at the released abstract of the slot: flow/pins.tcl places them from pins/tall.map.
 
@@ -56,11 +45,6 @@ proc routing_corridors {} {
 # registers within 50 um drew the least (run record Power in release 1.7).
 set sink_cluster_size 24          ;# registers on one leaf buffer
 set sink_cluster_diameter 50      ;# um
-
-# FIRST PLACEMENT
-# With the pins left out of the first placement, as in the wide slot, the tall layout of release
-# 1.7.1 drew 84.84 mW, over the goal of 84.6 mW, against 84.46 mW with them in.
-set first_place_skip_io 0
 
 # SCAN CHAINS AND POWER
 # Arrival bins of 10 ps when the chains are stitched again after the tree, which shortens the
