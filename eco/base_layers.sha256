@@ -1,1 +1,1 @@
-cf8d79cf76a942f15c545ca4d7fbc3c53a3e0402e5a6a5e59c20fa04d2c8d05e  build/projector/6_final.def
+2b0454b23276220ea61efe7fadf9e2d6f942152ea9e1d05d1c3d06adb1dd6809  build/projector/6_final.def

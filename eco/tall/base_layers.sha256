@@ -1,1 +1,1 @@
-847d5389f3952e3170e3d6890c0209871928385320b56d503956c7607cba2045  build/projector_tall/6_final.def
+9070d0285a520bc732e2820598a0fdfd7afa6f552a03f18b22c0a2ad5fdfe151  build/projector_tall/6_final.def
