@@ -171,110 +171,67 @@ It takes a new reference abstract and a new map, committed on purpose, new
 views, and a new top-level route to the new pins.
 
 The top-level check (``make check-toplevel``, ``make SLOT=tall
-check-toplevel``) reads the 1.7 views of each slot at 833 ps and 4 ns and
-times every port at SS and FF. The worst slack of each interface on the
-layouts of release 1.7 (final DEF sha256 b0f15fea... in the wide slot and
-af9ea949... in the tall slot), in the wide slot::
+check-toplevel``) reads each slot's views at 833 ps and 4 ns and times
+every port at SS and FF. The worst slack of each interface on the layouts
+of release 1.7.2 (final DEF sha256 2b0454b2... in the wide slot and
+9070d028... in the tall slot), in the wide slot::
 
     ===================  ============================================================================  =======  =============  ============  ============
     Interface            Ports                                                                         Clock    Setup SS (ps)  Hold SS (ps)  Hold FF (ps)
     ===================  ============================================================================  =======  =============  ============  ============
-    descriptors          ray_tdata[127:96], ray_tdata[94:0], ray_tready, ray_tvalid                    clk      92.7           48.2          16.1
-    sums                 sum_tdata[63:0], sum_tready, sum_tvalid                                       clk      67.9           46.1          17.2
-    brick load           brick_in_tdata[127:0], brick_in_tlast, brick_in_tready, brick_in_tvalid       clk      96.1           32.2          11.1
-    brick unload         brick_out_tdata[127:0], brick_out_tlast, brick_out_tready, brick_out_tvalid   clk      15.1           46.3          16.8
-    register port        cfg_ack, cfg_addr[5:2], cfg_rdata[31:0], cfg_req, cfg_wdata[31:0], cfg_write  cfg_clk  1926.8         33.1          10.4
-    scan chain 15        scan_in[15], scan_out[15]                                                     cfg_clk  2648.7         6.6           3.8
-    scan chains 0 to 14  scan_in[14:0], scan_out[14:0]                                                 clk      265.0          24.4          10.4
-    compute reset        rst_n                                                                         clk      698.4          none          none
-    configuration reset  cfg_rst_n                                                                     cfg_clk  769.5          none          none
+    descriptors          ray_tdata[127:96], ray_tdata[94:0], ray_tready, ray_tvalid                    clk      18.1           25.6          8.0
+    sums                 sum_tdata[63:0], sum_tready, sum_tvalid                                       clk      34.8           42.0          16.3
+    brick load           brick_in_tdata[127:0], brick_in_tlast, brick_in_tready, brick_in_tvalid       clk      11.7           16.4          1.0
+    brick unload         brick_out_tdata[127:0], brick_out_tlast, brick_out_tready, brick_out_tvalid   clk      20.9           46.7          15.8
+    register port        cfg_ack, cfg_addr[5:2], cfg_rdata[31:0], cfg_req, cfg_wdata[31:0], cfg_write  cfg_clk  1922.3         36.0          12.9
+    scan chain 15        scan_in[15], scan_out[15]                                                     cfg_clk  2655.5         31.8          11.0
+    scan chains 0 to 14  scan_in[14:0], scan_out[14:0]                                                 clk      234.8          8.5           1.8
+    compute reset        rst_n                                                                         clk      682.2          none          none
+    configuration reset  cfg_rst_n                                                                     cfg_clk  766.5          none          none
     ===================  ============================================================================  =======  =============  ============  ============
-    done 0
 
 and in the tall slot::
 
     ===================  ============================================================================  =======  =============  ============  ============
     Interface            Ports                                                                         Clock    Setup SS (ps)  Hold SS (ps)  Hold FF (ps)
     ===================  ============================================================================  =======  =============  ============  ============
-    descriptors          ray_tdata[127:96], ray_tdata[94:0], ray_tready, ray_tvalid                    clk      114.2          2.7           0.3
-    sums                 sum_tdata[63:0], sum_tready, sum_tvalid                                       clk      31.5           23.4          18.5
-    brick load           brick_in_tdata[127:0], brick_in_tlast, brick_in_tready, brick_in_tvalid       clk      123.0          27.8          6.7
-    brick unload         brick_out_tdata[127:0], brick_out_tlast, brick_out_tready, brick_out_tvalid   clk      53.3           32.6          13.5
-    register port        cfg_ack, cfg_addr[5:2], cfg_rdata[31:0], cfg_req, cfg_wdata[31:0], cfg_write  cfg_clk  1897.0         41.8          15.7
-    scan chain 15        scan_in[15], scan_out[15]                                                     cfg_clk  2600.6         57.8          23.7
-    scan chains 0 to 14  scan_in[14:0], scan_out[14:0]                                                 clk      164.3          0.8           1.0
-    compute reset        rst_n                                                                         clk      684.2          none          none
-    configuration reset  cfg_rst_n                                                                     cfg_clk  769.2          none          none
+    descriptors          ray_tdata[127:96], ray_tdata[94:0], ray_tready, ray_tvalid                    clk      36.2           31.8          6.9
+    sums                 sum_tdata[63:0], sum_tready, sum_tvalid                                       clk      62.5           24.3          8.5
+    brick load           brick_in_tdata[127:0], brick_in_tlast, brick_in_tready, brick_in_tvalid       clk      48.2           50.2          16.3
+    brick unload         brick_out_tdata[127:0], brick_out_tlast, brick_out_tready, brick_out_tvalid   clk      31.7           35.1          15.3
+    register port        cfg_ack, cfg_addr[5:2], cfg_rdata[31:0], cfg_req, cfg_wdata[31:0], cfg_write  cfg_clk  1910.8         41.4          13.3
+    scan chain 15        scan_in[15], scan_out[15]                                                     cfg_clk  2634.8         44.2          17.4
+    scan chains 0 to 14  scan_in[14:0], scan_out[14:0]                                                 clk      237.8          18.4          7.4
+    compute reset        rst_n                                                                         clk      694.4          none          none
+    configuration reset  cfg_rst_n                                                                     cfg_clk  778.1          none          none
     ===================  ============================================================================  =======  =============  ============  ============
-    done 0
 
-The tall slot's descriptor and scan inputs keep 0.3 and 0.8 ps of hold at the
-top level. The views carry the hand-off's guard, and the input setup entries
-2 ps more than it since release 1.7, so these are the figures that a top level
-built with the views should see.
+The views carry the hand-off's guard, and the input setup entries 2 ps more
+than it, so these are the figures that a top level built with the views
+should see. The smallest are the wide slot's brick load inputs, +1.0 ps of
+hold at FF and +11.7 ps of setup at SS, and its scan inputs, +1.8 ps of hold
+at FF.
 
-Hand-off corrections (release 1.7.1)
-------------------------------------
+Hand-off of release 1.7.2
+-------------------------
 
-Release 1.7.1 keeps the function, the netlist (sha256 314588d3...) and the
-pins of release 1.7: the signal pins of both abstracts are those of the pin
-references to the database unit (``make check-view-pins``), and the LEF
-files in ``handoff/`` and ``handoff/tall/`` are unchanged. Both slots are
-laid out again, so a top level takes the new timing views and clock files
-of each slot:
+Release 1.7.2 keeps the pins: the signal pins of both abstracts are those
+of the pin references to the database unit (``make check-view-pins``), and
+the LEF files in ``handoff/`` and ``handoff/tall/`` are unchanged. Both
+slots are laid out again, so a top level takes the new timing views and
+clock files of each slot:
 
+* The register port's handshake across the two resets is repaired
+  (interface specification, section Resets). ``cfg_req`` now also reaches
+  the port's handshake flags through a few gates; its budget is unchanged.
 * Each unused spare group's clock gate has its enable on a tie-high cell,
   so the spare flops are clocked in every mode and the scan links into and
   out of them are timed in the functional mode too. Using a spare flop
-  still means cutting the enable and the D input from the tie and driving
-  them.
+  means cutting the enable and the D input from the tie and driving them.
 * The views' late output arcs take 1 ps more than the guard of 1 ps, since
   the timing-model writer's late arcs fell up to 1.12 ps below the block's
-  own paths on the outputs with the longest port wires (run record Tall
-  slot of release 1.7.1). The view bounds check passes with at least 0.85
-  ps (wide) and 0.80 ps (tall) of margin.
-* The wide slot's first placement leaves the pins out, and the tall slot
-  caps the cell density along the path of its sum outputs for the global
-  placements. Neither changes a pin.
-
-The top-level check on the views of release 1.7.1 (final DEF sha256
-cf8d79cf... in the wide slot and 847d5389... in the tall slot), in the wide
-slot::
-
-    ===================  ============================================================================  =======  =============  ============  ============
-    Interface            Ports                                                                         Clock    Setup SS (ps)  Hold SS (ps)  Hold FF (ps)
-    ===================  ============================================================================  =======  =============  ============  ============
-    descriptors          ray_tdata[127:96], ray_tdata[94:0], ray_tready, ray_tvalid                    clk      80.9           49.3          19.5
-    sums                 sum_tdata[63:0], sum_tready, sum_tvalid                                       clk      46.1           48.2          18.0
-    brick load           brick_in_tdata[127:0], brick_in_tlast, brick_in_tready, brick_in_tvalid       clk      91.3           40.4          12.2
-    brick unload         brick_out_tdata[127:0], brick_out_tlast, brick_out_tready, brick_out_tvalid   clk      22.4           44.5          20.1
-    register port        cfg_ack, cfg_addr[5:2], cfg_rdata[31:0], cfg_req, cfg_wdata[31:0], cfg_write  cfg_clk  1886.5         39.8          13.5
-    scan chain 15        scan_in[15], scan_out[15]                                                     cfg_clk  2661.5         35.6          12.0
-    scan chains 0 to 14  scan_in[14:0], scan_out[14:0]                                                 clk      224.1          35.3          12.1
-    compute reset        rst_n                                                                         clk      657.9          none          none
-    configuration reset  cfg_rst_n                                                                     cfg_clk  772.6          none          none
-    ===================  ============================================================================  =======  =============  ============  ============
-
-and in the tall slot::
-
-    ===================  ============================================================================  =======  =============  ============  ============
-    Interface            Ports                                                                         Clock    Setup SS (ps)  Hold SS (ps)  Hold FF (ps)
-    ===================  ============================================================================  =======  =============  ============  ============
-    descriptors          ray_tdata[127:96], ray_tdata[94:0], ray_tready, ray_tvalid                    clk      36.5           13.9          4.9
-    sums                 sum_tdata[63:0], sum_tready, sum_tvalid                                       clk      51.5           65.6          22.4
-    brick load           brick_in_tdata[127:0], brick_in_tlast, brick_in_tready, brick_in_tvalid       clk      70.1           42.7          13.4
-    brick unload         brick_out_tdata[127:0], brick_out_tlast, brick_out_tready, brick_out_tvalid   clk      47.0           34.7          16.2
-    register port        cfg_ack, cfg_addr[5:2], cfg_rdata[31:0], cfg_req, cfg_wdata[31:0], cfg_write  cfg_clk  1930.4         33.6          11.8
-    scan chain 15        scan_in[15], scan_out[15]                                                     cfg_clk  2605.3         44.0          16.7
-    scan chains 0 to 14  scan_in[14:0], scan_out[14:0]                                                 clk      224.6          12.1          9.6
-    compute reset        rst_n                                                                         clk      685.8          none          none
-    configuration reset  cfg_rst_n                                                                     cfg_clk  772.0          none          none
-    ===================  ============================================================================  =======  =============  ============  ============
-
-The tall slot's descriptor inputs, which kept 0.3 ps of hold at FF on the
-views of release 1.7, keep 4.9 ps, and its scan inputs 12.1 ps at SS and
-9.6 ps at FF against 0.8 and 1.0 ps. The wide
-slot's brick unload setup is the smallest setup figure, 22.4 ps at SS.
+  own paths on the outputs with the longest port wires. The view bounds
+  check passes with at least 0.81 ps of margin in both slots.
 
 Hand-off
 --------
@@ -490,83 +447,53 @@ Clocks
 
 The mean arrival of each clock at the block's registers, counted from its
 pin, is the insertion delay that the top level balances against its spine.
-The sign-off gives it at each corner, and the final clock report gives the
-spread at the slow and the fast corner, with the early derate on the
-earliest arrival and the late derate on the latest:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - Clock
-     - Corner
-     - Mean arrival
-     - Earliest
-     - Latest
-   * - ``clk``
-     - SS
-     - 260.4 ps
-     - 221.1 ps
-     - 301.3 ps
-   * - ``clk``
-     - TT
-     - 195.0 ps
-     - not reported
-     - not reported
-   * - ``clk``
-     - FF
-     - 158.8 ps
-     - 136.3 ps
-     - 190.9 ps
-   * - ``cfg_clk``
-     - SS
-     - 67.3 ps
-     - not reported
-     - not reported
-   * - ``cfg_clk``
-     - FF
-     - 40.7 ps
-     - not reported
-     - not reported
-
-The earliest ``clk`` sink at both corners is the read clock of lane 0's bank 2
-and the latest a register of lane 1's bank 2. The skew of ``clk`` at the slow
-corner is 42.2 ps against the 80 ps limit, taken on the late arrival at every
-sink (``scripts/clock_tree_check.tcl``, insertion 301.3 ps). On late arrivals
-alone, as that check takes them, the earliest sink is the write clock of lane
-0's bank 0 (259.1 ps). The sign-off reads at most 18.8 ps between the mean and
-the latest register on a port path, and 15.4 ps for the port registers of the
-mode ``func`` at SS.
+The sign-off's clock check reads it at each corner, and the project's clock
+tree check gives the insertion and skew of ``clk`` at the slow corner, taken
+on the late arrival at every sink (README, Targets and results). Both change
+with every layout.
 
 The port budgets count from the arrival at one register of the block, the
 one nearest the mean arrival, late for the launch of a setup path and the
 capture of a hold path and early for the others. The clock files of the
-hand-off give these arrivals from the clock pin:
+hand-off (``handoff/projector_ss_clocks.txt`` and
+``handoff/projector_ff_clocks.txt``, and the same names under
+``handoff/tall/``) give these arrivals from the clock pin, with the
+register's clock pin. Those of release 1.7.2 are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20
+   :widths: 20 14 16 16 16 16
 
    * - Clock
      - Corner
-     - Late
-     - Early
+     - Wide, late
+     - Wide, early
+     - Tall, late
+     - Tall, early
    * - ``clk``
      - SS
-     - 274.6 ps
-     - 232.5 ps
+     - 270.54 ps
+     - 228.66 ps
+     - 258.88 ps
+     - 221.51 ps
    * - ``clk``
      - FF
-     - 167.3 ps
-     - 142.6 ps
+     - 166.90 ps
+     - 141.80 ps
+     - 160.91 ps
+     - 136.60 ps
    * - ``cfg_clk``
      - SS
-     - 63.4 ps
-     - 52.3 ps
+     - 83.32 ps
+     - 70.01 ps
+     - 66.04 ps
+     - 54.39 ps
    * - ``cfg_clk``
      - FF
-     - 39.2 ps
-     - 32.8 ps
+     - 50.84 ps
+     - 43.42 ps
+     - 41.43 ps
+     - 34.58 ps
 
 The ray generator and the DMA launch and capture on the same spine. The top
 level must balance its spine so that their registers see ``clk`` when the
@@ -615,7 +542,8 @@ of 23 gates, two scan flops and their clock gate, named ``spare_c<column>r<row>_
 and its group's clock gate enable (tied high until then, from release
 1.7.1); the flop is already a clocked sink of the tree and on a chain, so
 the tree and the chain order stay as they are. The ECO stage and its configuration are described in the release
-notes, section Release 1.3; from release 1.5 its base is the 1.5 layout.
+notes, section Release 1.3; its base is each slot's current layout, held to
+``eco/base_layers.sha256`` and ``eco/tall/base_layers.sha256``.
 
 ``scan_en`` must be held low in functional operation, because it selects the
 scan input of every flop and is also the test enable of every clock gate. In
@@ -629,7 +557,8 @@ Port timing
 -----------
 
 Each input goes to a register next to its pin and each output comes from
-one. The budgets below are the delays outside the block, counted from the
+one. ``cfg_req`` also reaches the register port's handshake flags through a
+few gates. The budgets below are the delays outside the block, counted from the
 clock arrival at the block's reference register (see Clocks). Hold is checked with a minimum
 delay of 0 on both sides. The constraints drive every input from a BUFx4
 cell and load every output with 5 fF, and the north edge's outputs with

@@ -132,6 +132,7 @@ A descriptor is one 128-bit beat on ``ray_*``.
    * - 127:96
      - ``value``
      - backprojection value, signed 32-bit; in forward mode bits 103:96 are the tag
+       and bits 127:104 are ignored
 
 The engine sign-extends ``u0``, ``v0``, ``du`` and ``dv`` to signed 16.16.
 Step ``k`` of a segment lies at ``u = u0 + k*du``, ``v = v0 + k*dv`` on plane
@@ -192,12 +193,13 @@ read data on ``cfg_rdata``. The master drops ``cfg_req`` and the port then
 drops ``cfg_ack``. The master must hold address, direction and write data
 stable while ``cfg_req`` is high, and must not raise ``cfg_req`` again until
 ``cfg_ack`` is low. ``cfg_rdata`` is valid while ``cfg_ack`` is high after a
-read. An access takes about eight ``cfg_clk`` cycles from request to
-acknowledge.
+read. An access takes at most eight ``cfg_clk`` cycles from request to
+acknowledge when no reset intervenes.
 
 Registers are 32 bits wide at byte addresses that are a multiple of four.
 ``cfg_addr[1:0]`` is ignored. Reserved addresses read as zero and ignore
-writes, and so do read-only registers.
+writes, and so do read-only registers. Bits that the table does not name
+read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -242,17 +244,20 @@ writes, and so do read-only registers.
      - bit 0 ``BUSY_COMMAND``, bit 1 ``BAD_COMMAND``, bit 2 ``FRAMING``,
        bit 3 ``SATURATED``
 
-Status bits:
+Status bits (each bit follows the event that changes it within four
+``clk`` cycles):
 
 * ``IDLE``: no descriptor is held in the input, the lane queues, a context or
   any pipeline stage, the last bank write has been done, the sum FIFO and the
   sum output register are empty, and no load, unload or discard runs.
 * ``LOAD`` and ``UNLOAD``: the command has been taken and is waiting or
   running. ``WAITING`` is set while it waits for accepted descriptors to
-  finish.
+  finish. ``LOAD`` clears when the load's discard starts. ``UNLOAD`` stays
+  set until an aborted unload's closing beat is taken.
 * ``DISCARD``: an aborted load is discarding the rest of its packet.
 * ``MODE``: the mode of the last descriptor passed to a lane (1
-  backprojection).
+  backprojection). It reads 0 after ``rst_n`` until a descriptor passes to a
+  lane.
 
 Error bits are sticky and are cleared by writing 1:
 
@@ -271,7 +276,9 @@ Error bits are sticky and are cleared by writing 1:
 
 The latency of ``SATURATED`` is one cycle of ``clk``. A register access
 acts on the compute side at one clock edge, where the read data register
-loads or the write takes effect. If a bank's write register takes a
+loads or the write takes effect. That edge is the fourth ``clk`` edge after
+the second ``cfg_clk`` edge at which ``cfg_req`` is high, or the fifth where
+the request's synchronizer resolves late. If a bank's write register takes a
 clamped word at edge n, every read that acts at edge n+1 or later returns
 the bit set, until it is cleared. For firmware, bit 3 covers every update
 that was written before ``STATUS`` reads ``IDLE``. A write of 1 that acts
@@ -319,6 +326,8 @@ resource is fixed below, or the order is stated to be free.
        first. From the cycle after the command is taken, ``ray_tready`` is
        low. The load or unload starts once the engine holds no descriptor
        and no step is in flight, and ``ray_tready`` rises again when it ends.
+       An aborted load ends when its discard starts, and an aborted unload
+       when its closing beat is taken.
    * - LOAD or UNLOAD while one is waiting, running or discarding
      - Ignored, with ``BUSY_COMMAND`` set.
    * - ABORT while a command waits
@@ -336,8 +345,9 @@ resource is fixed below, or the order is stated to be free.
    * - ABORT with nothing waiting or running
      - No effect.
    * - Load beat with early or missing ``tlast``
-     - An early ``tlast`` ends the load at that beat. If beat 511 lacks
-       ``tlast``, the load ends and the rest of the packet is discarded as
+     - An early ``tlast`` ends the load with that beat, which is written. If
+       beat 511 lacks ``tlast``, the load ends and the rest of the packet is
+       discarded as
        after an abort. Both set ``FRAMING``.
    * - Register write and a counter event in the same cycle
      - CLEAR_COUNTERS wins over the increment of that cycle.
@@ -373,11 +383,11 @@ While the synchronized compute reset is asserted:
 * The register port starts no access. An access that the configuration side
   has passed to the compute side, and whose acknowledge had not come back
   when the reset was asserted, is performed after the reset ends, on the
-  registers as reset, and acknowledged then. An access whose acknowledge
-  had already come back is not repeated. ``rst_n`` must stay asserted for at
-  least eight ``cfg_clk`` cycles, which lets an acknowledge already in
-  flight reach the configuration side before the compute side can start
-  again.
+  registers as reset, and acknowledged then. An access that the compute
+  side performed just before the reset may be performed once more after
+  it. ``rst_n`` must stay asserted for at least eight ``cfg_clk`` cycles,
+  which lets an acknowledge already in flight reach the configuration side
+  before the compute side can start again.
 
 While the synchronized configuration reset is asserted:
 
@@ -386,6 +396,10 @@ While the synchronized configuration reset is asserted:
   1 or ``rst_n`` clears it.
 * The compute side and the streams run on. An access that had been passed
   to the compute side before the reset is completed there exactly once.
+  The configuration side keeps passing it while ``cfg_req`` stays high, and
+  acknowledges it after the reset, once the compute side's acknowledge has
+  come back. A low sample of ``cfg_req`` during the reset withdraws it, so
+  that at power-up, with ``cfg_req`` low, no access is left passed.
 * After the reset, a request with ``cfg_req`` high is taken as new if
   ``cfg_req`` was seen low at any time since the last request was taken,
   including samples during the reset. Otherwise it is the request that was
@@ -396,6 +410,9 @@ While the synchronized configuration reset is asserted:
   gets one acknowledge for it.
 
 ``cfg_rst_n`` must stay asserted for at least two ``cfg_clk`` cycles.
+
+Where the two resets overlap, the rules of both hold. An access withdrawn
+while the compute side is in reset and has not taken it is not performed.
 
 Scan
 ----

@@ -330,13 +330,18 @@ Each reset pin is synchronized by ``sync_2ff`` in its own domain. The other
 flops reset synchronously, except the register port's crossing copies and
 read data named in the interface specification and the armed flag below. The
 port keeps an armed flag in the ``cfg_clk`` domain. It is set whenever
-``cfg_req`` is sampled low, cleared when a request is taken, and is not
-cleared by either reset, so it goes on sampling during the configuration
-reset. It is known after
-power-up because both resets are held with ``cfg_req`` low. After the
-configuration reset, a request held high that was already taken is
-acknowledged, with its read data, without being performed again. An access
-cut by ``rst_n`` is performed after that reset on the registers as reset.
+``cfg_req`` is low at a ``cfg_clk`` edge, cleared when a request is taken, and
+is not cleared by either reset, so it goes on sampling during the
+configuration reset. It is known after power-up because both resets are held
+with ``cfg_req`` low. An access passed to the compute side stays passed
+through the configuration reset while ``cfg_req`` stays high, so that it is
+performed once even where the compute side is in reset too, and a low
+``cfg_req`` during the reset withdraws it. After the configuration reset, a
+request held high that was already acknowledged is acknowledged again, with
+its read data, without being performed again. The decisions on a held
+request read ``cfg_req`` at the edge itself, so that a request dropped at
+that edge is not answered. An access cut by ``rst_n`` is performed after
+that reset on the registers as reset.
 The interface specification, section Resets, gives the behaviour seen at the
 ports.
 
@@ -1541,7 +1546,8 @@ uncertainty, the port register's setup or clock to output and the derate.
 
 Each input goes to a register near its pin and each output comes from one,
 so a port register's offset from the mean arrival comes out of these
-figures.
+figures. ``cfg_req`` also reaches the register port's handshake flags
+through a few gates, well inside its 4 ns period.
 
 Verification plan
 -----------------

@@ -4,10 +4,174 @@ Release notes
 The projector engine is released from this repository as commits, each
 built from the RTL in a clean checkout by ``make signoff`` and judged
 by the sign-off. Releases 1.0 to 1.5 are the main line in the wide slot,
-1.6 is the derivative for the tall slot, 1.7 freezes the pins of both, and
-1.7.1 corrects 1.7's hand-off and lays both slots out again.
+1.6 is the derivative for the tall slot, 1.7 freezes the pins of both,
+1.7.1 corrects 1.7's hand-off and lays both slots out again, and 1.7.2
+repairs the register port.
 Each release names the run that gave its figures. How to rebuild a release
 is in the README, section Releases.
+
+Release 1.7.2
+-------------
+
+Release 1.7.2 repairs two faults of the register port around the resets
+and keeps the pins of both slots (the maps and pin references unchanged,
+``make check-view-pins`` 568 of 568 in each slot). An access that the
+configuration side has passed to the compute side now stays passed across a
+configuration reset while ``cfg_req`` stays high, so a write raised while
+``rst_n`` is asserted and held across a configuration reset is performed
+once after the compute reset, where before it was acknowledged and lost.
+After a configuration reset, a request dropped at the edge where the port
+decides on a replay is no longer answered (interface specification,
+section Resets; run record Register port across both resets). The
+testbench's ``resets`` run covers both cases, and its pending row is gone.
+
+The new netlist (sha256 6b3ffb22..., 38,914 cells against 39,057) differs
+throughout, so both slots are laid out again as new ECO bases and both are
+signed off: ``make signoff`` gives SIGNOFF PASS in the wide and in the tall
+slot, with no pending row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 1.7.1 (wide slot)
+     - 1.7.2 (wide slot)
+     - 1.7.1 (tall slot)
+     - 1.7.2 (tall slot)
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - placed standard cells
+     - 45,907
+     - 46,010
+     - 45,992
+     - 45,635
+   * - hold cells: scan links, spare-flop links, bank inputs, port
+       inputs, functional
+     - 1,602: 144, 4, 694, 580, 180
+     - 1,652: 206, 6, 651, 522, 267
+     - 1,270: 229, 9, 395, 486, 151
+     - 1,713: 193, 10, 703, 553, 254
+   * - routed wire (sign-off)
+     - 527.1 mm
+     - 513.5 mm
+     - 516.2 mm
+     - 554.0 mm
+   * - worst setup (SS) and hold (FF, SS), sign-off
+     - +20.4 ps; +2.7 ps, +18.8 ps
+     - +9.3 ps; +2.6 ps, +17.4 ps
+     - +30.5 ps; +3.7 ps, +16.9 ps
+     - +27.9 ps; +3.3 ps, +13.5 ps
+   * - workload power (typical); clock network
+     - 84.06 mW; 5.85 mW
+     - 83.88 mW; 5.77 mW
+     - 84.29 mW; 6.12 mW
+     - 84.24 mW; 5.77 mW
+   * - clock tree buffers (tree stage)
+     - 1,012
+     - 1,007
+     - 995
+     - 786
+   * - static IR drop, VDD and VSS
+     - 1.76%, 1.83%
+     - 1.76%, 1.83%
+     - 1.76%, 1.83%
+     - 1.76%, 1.82%
+   * - clock insertion and skew at SS (project check)
+     - 314.6 ps, 47.9 ps
+     - 296.7 ps, 33.3 ps
+     - 293.2 ps, 35.5 ps
+     - 286.4 ps, 35.1 ps
+   * - SLVT share of cells; flops behind clock gates
+     - 2.6%; 97.7%
+     - 3.3%; 97.7%
+     - 3.5%; 97.7%
+     - 4.8%; 97.7%
+   * - global route overflow, tracks: first route; probe at + 0.05; probe
+       at + 0.10
+     - 0; 0; 1
+     - 0; 0; 0
+     - 0; 0; 2
+     - 0; 0; 33
+   * - spare coverage, 32 um bound for every kind
+     - 31.3 um at worst (BUFx8)
+     - 31.3 um at worst (BUFx8)
+     - 28.7 um at worst (AO21x1, OA21x2)
+     - 28.7 um at worst (AO21x1, OA21x2)
+   * - equivalence of the final netlist to the RTL (``make equiv-final``)
+     - EQUIVALENT, 11,381 stores paired
+     - EQUIVALENT, 11,381 stores paired
+     - EQUIVALENT, 11,381 stores paired
+     - EQUIVALENT, 11,381 stores paired
+   * - top-level check, worst hold at FF (descriptors; scan chains 0 to 14)
+     - +19.5 ps; +12.1 ps
+     - +8.0 ps; +1.8 ps
+     - +4.9 ps; +9.6 ps
+     - +6.9 ps; +7.4 ps
+   * - view bounds, smallest margin
+     - 0.85 ps
+     - 0.81 ps
+     - 0.80 ps
+     - 0.81 ps
+   * - brick port handshake (``make brick-path``, flow's extraction)
+     - +33.9 ps
+     - +26.1 ps
+     - +40.1 ps
+     - +15.6 ps
+   * - descriptor take into the queues, lane 0 and lane 1 (``make
+       stall-path``)
+     - +42.8 ps, +43.2 ps
+     - +45.5 ps, +49.1 ps
+     - +44.8 ps, +50.5 ps
+     - +43.7 ps, +47.0 ps
+   * - placement (``3_place``): legalized wire length (HPWL) and worst
+       setup slack
+     - 436,101 um, +41.2 ps
+     - 436,240 um, +41.4 ps
+     - 463,692 um, +41.7 ps
+     - 452,829 um, -41.8 ps
+
+The 1.7.1 figures are those of section Release 1.7.1, and its tree-stage
+counts those of run records Wide slot of release 1.7 against release 1.5
+and Tall slot of release 1.7.1. The 1.7.2
+figures come from the work-tree sign-offs of the 1.7.2 layouts (final DEF
+sha256 2b0454b2... in the wide slot, 9070d028... in the tall slot) with
+``SIGNOFF_FLAGS=--record`` and the project's checks on them (run record
+Release 1.7.2).
+
+What changed:
+
+* ``cfg_port``: the configuration reset keeps an access that is passed and
+  not yet acknowledged while ``cfg_req`` is high, and the replay decision
+  and the flag that ``cfg_req`` has been seen low read ``cfg_req`` at the
+  edge itself. Two assertions follow the new rules.
+* The tall slot keeps the shared settings for the first placement (pins
+  left out) and has no density cap along its sum outputs. With the cap and
+  the pins of 1.7.1 the new netlist drew 84.90 mW and left 8 tracks at the
+  probe's + 0.05 (run record Tall slot of release 1.7.2).
+* The ECO rehearsal patches name the new netlist's nets, and their brick
+  port group buffers a data bit's port register, since the valid input's
+  load in the wide base keeps only 5.6 ps of setup slack (run record
+  Metal-only ECO rehearsal, section Release 1.7.2).
+
+Figures that moved the wrong way, with their cause:
+
+* Wide slot, setup at SS +20.4 to +9.3 ps, on ``brick_in_tvalid`` into
+  ``u_brick_port.in_ready`` through three hold cells (``hold7563``,
+  ``hold7624``, ``hold7825``); the top-level check reads +11.7 ps of setup
+  and +1.0 ps of hold at FF on the brick load inputs.
+* Wide slot, top-level hold at FF on the scan inputs +12.1 to +1.8 ps.
+* Both slots, functional hold cells 180 to 267 and 151 to 254, within the
+  bar of 764.
+* Tall slot, routed wire +37.8 mm, brick path +40.1 to +15.6 ps and hold
+  at SS +16.9 to +13.5 ps, on a placement that starts without the pins; the
+  placement's own setup estimate is -41.8 ps, which the clock tree and
+  route stages repair. None was traced further.
+* Tall slot, probe at + 0.10 2 to 33 tracks; the bar is at + 0.05, where
+  the probe is clean.
 
 Release 1.7.1
 -------------
@@ -189,8 +353,7 @@ What changed:
   outputs for the global placements, which cleared the headroom probe at
   + 0.05 (run record Tall slot of release 1.7.1).
 * The timing views' late output arcs take 1 ps more than the guard, and
-  the views of both slots are new (integration notes, section Hand-off
-  corrections (release 1.7.1)).
+  the views of both slots are new.
 * The metal-only ECO stage holds the clock nets' wires fixed while the
   router routes the patch nets. On the tall slot's new base the rehearsal
   patch first moved one clock leaf net's access to a register clock pin by

@@ -501,3 +501,68 @@ free::
     eco: rerouted clock net clknet_leaf_0__11831_
     eco: stopped: wires changed on 1 clock nets (first clknet_leaf_0__11831_), no ECO database written, layout kept as build/eco/rehearsal/checks/6_rejected.def
     PASS: the rerouted clock net stopped the stage
+
+Release 1.7.2: both slots on their new bases
+--------------------------------------------
+
+The 1.7.2 layouts are new base layers (``eco/base_layers.sha256``, final
+DEF sha256 2b0454b2..., and ``eco/tall/base_layers.sha256``, 9070d028...).
+The repaired register port gave a new netlist whose cells and nets carry
+new names, so the patches and the cases name the new ones: the driver nets
+of the two pipe registers (``_41194_``, ``_18868_``), the ray data bit's
+load (``_69845_`` B2 on ``net173``), the stage 5 enable of lane 0
+(``_14926_``), the voxel register's functional load (``_64703_`` C1), and a
+hold cell on a ray queue link of each base (``hold7139`` wide, ``hold8148``
+tall).
+
+The first wide rehearsal kept the brick group on ``brick_in_tvalid``, whose
+load ``_71100_`` B now hangs off the hold cell ``hold7563``. That cell
+also drives the base's worst setup path into ``u_brick_port.in_ready``, with
+5.6 ps to spare (``tap_slack_base.rpt``), and the spare buffer's wire on its
+output made the ECO layout's sign-off miss::
+
+    fail setup/func/SS: -0.009881 ns (at least 0), brick_in_tvalid to u_brick_port.in_ready$_DFF_P_/D; 1 of 23752 endpoints miss, by 0.009881 ns in all
+
+The brick group of both patches now buffers ``brick_in_tdata[64]`` into its
+port register ``u_brick_port.in_data[64]``, from the spare group nearest to
+that register (C3R2 wide, C3R3 tall).
+
+``make eco-rehearsal SIGNOFF_FLAGS=--record`` in each slot, in the work
+tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Wide slot
+     - Tall slot
+   * - sign-off of the ECO layout
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+   * - ``frozen``
+     - 10 of 10
+     - 10 of 10
+   * - nets routed again: patch, clock, other
+     - 13, 0, 0
+     - 13, 0, 0
+   * - routing check violations
+     - 0
+     - 0
+   * - setup SS and hold FF before and after (flow)
+     - +5.63 and +5.17 ps, +5.64 and +5.17 ps
+     - +23.55 and +5.00 ps, +23.55 and +5.00 ps
+   * - least setup slack at a moved load (``in_data[64]``)
+     - 54.8 ps
+     - 44.8 ps
+   * - BUFx4 left within 32 um of every point
+     - no, 37.70 um at (2.1, 71.2)
+     - no, 37.66 um at (2.1, 38.2)
+
+The project's checks on both ECO folders passed (clock tree, final floorplan
+and pins, top-level ports at SS and FF, view bounds with at least 0.81 ps
+(wide) and 0.82 ps (tall), view pins, spares against the base, headroom
+probe at + 0.05 with no overflow). The spares left after the patch miss the
+bound for the 4x buffer at the west edge, as in every release since 1.6,
+which the spare check reports on an ECO layout without failing it.
+``check-eco-clock-negative`` still stops the stage in both slots.

@@ -455,3 +455,33 @@ records beside this file give the cause and the fix.
      - 0 at the first route, 0 after the repair, probe 0 (2 at + 0.10)
      - 0 router, 0 deck
      - 17,570 um2
+   * - 1.7.2 tall slot on the repaired register port's netlist: the density
+       cap and the pins of 1.7.1, without the cap, without the pins, without
+       both, and the tree's buffers up to BUFx12f (Tall slot of release
+       1.7.2)
+     - finish, sign-off's power and slack alone; 84.90, 84.84, 84.66, 84.24
+       (taken) and 84.30 mW
+     - +25.9, +31.8, +35.8, +27.9, +24.9 (sign-off)
+     - 0
+     - +2.8, +2.1, +3.6, +3.3, +2.5 (sign-off)
+     - probe 8, 1, 2, 0 and 1 (116, 11, 22, 33 and 32 at + 0.10)
+     - not run
+     - 17,570 um2
+   * - 1.7.2 wide slot, register port repaired, settings of 1.7.1 (Release
+       1.7.2)
+     - sign-off, SIGNOFF PASS; 267 functional hold cells; 83.88 mW
+     - +9.3 (sign-off)
+     - 0
+     - +2.6 (sign-off)
+     - 0 at the first route, 0 after the repair, probe 0 (0 at + 0.10)
+     - 0 router, 0 deck
+     - 17,563 um2
+   * - 1.7.2 tall slot, register port repaired, no density cap, pins left
+       out of the first placement (Release 1.7.2)
+     - sign-off, SIGNOFF PASS; 254 functional hold cells; 84.24 mW
+     - +27.9 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 0 at the first route, 0 after the repair, probe 0 (33 at + 0.10)
+     - 0 router, 0 deck
+     - 17,570 um2

@@ -129,8 +129,9 @@ tie-low cell in a copy of the final DEF, it reports::
 
     FAIL: spare_c0r0_icgx1_0/ENA: driven by spare_c0r0_tiehix1_0/H placed, spare_c0r0_tielox1_1/L final
 
-The per-interface slacks of the top-level check are in the integration
-notes, section Hand-off corrections (release 1.7.1).
+The per-interface slacks of the top-level check on these layouts were in
+the integration notes of release 1.7.1, which now give those of release
+1.7.2.
 
 ECO bases
 ---------
