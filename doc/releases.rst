@@ -134,6 +134,14 @@ slot, with no pending row.
      - 463,692 um, +41.7 ps
      - 452,829 um, -41.8 ps
 
+Release 1.7.2 is commit 11b9a9b. A fresh clone of it beside the locked
+limits, with empty build and home folders, ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 27 min 57 s, exit 0: both slots SIGNOFF PASS
+with the release bars, 30 checks passed in each (``rebuilt`` 5 of 5,
+``goals`` 5 of 5, ``record`` 19 of 19), both final DEFs equal to the
+work-tree layouts, and every project check passed (run record Release
+1.7.2, section Release run).
+
 The 1.7.1 figures are those of section Release 1.7.1, and its tree-stage
 counts those of run records Wide slot of release 1.7 against release 1.5
 and Tall slot of release 1.7.1. The 1.7.2

@@ -116,7 +116,23 @@ Metal-only ECO rehearsal, section Release 1.7.2).
 Release run
 -----------
 
-Not yet run.
+A fresh clone of commit 11b9a9b beside the locked limits (``/work/rel172``),
+with an empty build folder and an empty home folder, ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 27 min 57 s, exit 0. It built both slots from
+the RTL and signed them off with the release bars, each in its own folders:
+
+* wide slot: final DEF sha256 2b0454b2..., the work-tree layout byte for
+  byte; SIGNOFF PASS, 30 passed (``rebuilt`` 5 of 5, ``goals`` 5 of 5 with
+  83.878 mW, ``record`` 19 of 19)
+* tall slot: final DEF sha256 9070d028..., the work-tree layout byte for
+  byte; SIGNOFF PASS, 30 passed (``rebuilt`` 5 of 5, ``goals`` 5 of 5 with
+  84.237 mW, ``record`` 19 of 19)
+
+Every project check and negative case of ``make signoff`` passed in both
+slots, with the figures of the sections above. CI (``.ci/run``) on a clean
+clone of commit 1aee72b, which differs from 11b9a9b only by the kept 1.7.1
+patches in ``eco/1.7.1/`` and a README paragraph, passed its 6 steps in 9
+min 40 s with an empty home folder.
 
 What was not run
 ----------------
